@@ -1,0 +1,326 @@
+==========================================
+Kaleidoscope-TCF interface specification
+==========================================
+
+Kaleidoscope-TCF maps the resolved guest exit target of a block to the host
+address of its translation, follows predicted links between translations and
+issues one host fetch address a cycle. This document states what is seen at
+every port and register, with enough detail to verify the block from its pins.
+Times are in cycles of ``clk`` unless another clock is named.
+
+1. Ports
+========
+
+1.1 Clocks, resets and scan
+---------------------------
+
+The block has two clocks and one reset for each clock.
+
+============== ===== ===== ==================================================
+Port           Dir   Width Meaning
+============== ===== ===== ==================================================
+``clk``        in    1     core clock, 1.05 GHz (952 ps)
+``rst_n``      in    1     core reset, active low, asynchronous assertion
+``reg_clk``    in    1     register-port clock, 200 MHz, asynchronous to clk
+``reg_rst_n``  in    1     register-port reset, active low
+``scan_en``    in    1     scan shift enable, 0 in functional mode
+``scan_in``    in    16    scan chain inputs
+``scan_out``   out   16    scan chain outputs, 0 in the RTL
+============== ===== ===== ==================================================
+
+1.2 Exit resolution
+-------------------
+
+A resolution is transferred on a rising edge of ``clk`` where ``res_valid``
+and ``res_ready`` are both high.
+
+====================== ===== ===== ==========================================
+Port                   Dir   Width Meaning
+====================== ===== ===== ==========================================
+``res_valid``          in    1     resolution offered
+``res_ready``          out   1     resolution accepted on this edge
+``res_target``         in    64    guest exit target address
+``res_context``        in    8     guest context of the target
+``res_seq``            in    8     ``fetch_seq`` of the block whose exit resolved
+``res_exit``           in    1     exit taken, 0 or 1
+``res_kind``           in    2     0 direct, 1 indirect, 2 call, 3 return
+``res_restart``        in    1     start fetch at ``res_target`` unconditionally
+``res_return_offset``  in    12    for a call, return address less block address
+``res_confirm``        out   1     one-cycle pulse, see section 3.4
+``res_confirm_seq``    out   8     ``res_seq`` of the confirmed resolution
+====================== ===== ===== ==========================================
+
+1.3 Host fetch
+--------------
+
+A block is transferred on a rising edge where ``fetch_valid`` and
+``fetch_ready`` are both high. Once ``fetch_valid`` is high, the block and
+``fetch_valid`` stay unchanged until the transfer, also across a flush.
+
+========================= ===== ===== =======================================
+Port                      Dir   Width Meaning
+========================= ===== ===== =======================================
+``fetch_valid``           out   1     block offered
+``fetch_ready``           in    1     block accepted on this edge
+``fetch_addr``            out   44    host byte address bits 47:4
+``fetch_length``          out   8     block length in 16-byte units
+``fetch_seq``             out   8     epoch in bits 7:5, index in bits 4:0
+``fetch_redirect``        out   1     first block of a new epoch
+``fetch_source``          out   2     0 chain, 1 demand, 2 shadow map, 3 return stack
+``fetch_low_confidence``  out   1     the link followed was below the threshold
+========================= ===== ===== =======================================
+
+``fetch_addr`` is the region base (register ``REGION``, bits 11:0) above the
+32-bit host block offset of the translation.
+
+1.4 Translator fill
+-------------------
+
+The fill port is credit based. The translator may send a record, with
+``fill_valid`` high for one cycle, only while it holds a credit. The block
+returns a credit with a one-cycle pulse on ``fill_credit``.
+
+==================== ===== ===== ============================================
+Port                 Dir   Width Meaning
+==================== ===== ===== ============================================
+``fill_valid``       in    1     one record in this cycle
+``fill_credit``      out   1     one credit returned in this cycle
+``fill_guest``       in    64    guest block address
+``fill_context``     in    8     guest context
+``fill_host``        in    32    host block offset
+``fill_length``      in    8     block length in 16-byte units
+``fill_kinds``       in    4     exit kinds: bits 1:0 exit 0, bits 3:2 exit 1
+``fill_link0``       in    14    initial link of exit 0 (section 4.2)
+``fill_link1``       in    14    initial link of exit 1
+``fill_return_link`` in    12    initial return link
+``fill_tag``         in    8     ``miss_tag`` of the miss that this answers
+``fill_op``          in    2     0 insert, 1 invalidate address,
+                                 2 invalidate context, 3 invalidate all
+``fill_reserved``    in    26    reserved for the translator, ignored
+==================== ===== ===== ============================================
+
+The 26 reserved bits complete the 192-bit record that the translator link
+carries. The block reads none of them, so a later revision can assign them
+without a change of the link.
+
+1.5 Miss request
+----------------
+
+A request is transferred on a rising edge where ``miss_valid`` and
+``miss_ready`` are both high. A request stays unchanged until it is taken.
+
+================ ===== ===== ================================================
+Port             Dir   Width Meaning
+================ ===== ===== ================================================
+``miss_valid``   out   1     request offered
+``miss_ready``   in    1     request accepted on this edge
+``miss_target``  out   64    guest address to translate
+``miss_context`` out   8     guest context
+``miss_tag``     out   8     tag that the answering fill returns
+================ ===== ===== ================================================
+
+1.6 Register port
+-----------------
+
+The register port runs on ``reg_clk`` with a four-phase handshake.
+
+============= ===== ===== ==================================================
+Port          Dir   Width Meaning
+============= ===== ===== ==================================================
+``reg_req``   in    1     request, held high until ``reg_ack`` rises
+``reg_write`` in    1     1 write, 0 read; stable while ``reg_req`` is high
+``reg_addr``  in    12    byte address, stable while ``reg_req`` is high
+``reg_wdata`` in    32    write data, stable while ``reg_req`` is high
+``reg_ack``   out   1     acknowledge
+``reg_rdata`` out   32    read data, valid while ``reg_ack`` is high
+============= ===== ===== ==================================================
+
+2. Reset
+========
+
+2.1 Core reset
+--------------
+
+``rst_n`` enters a two-stage synchroniser on ``clk``. The core is in reset
+from the second ``clk`` edge after ``rst_n`` falls until the second edge
+after it rises. While the core is in reset, ``res_ready``, ``fetch_valid``,
+``miss_valid``, ``fill_credit`` and ``res_confirm`` are low, and they are
+already low in the cycle in which reset takes effect, so that no transfer
+completes on that edge.
+
+A core reset clears the fetch, miss, prediction, return-stack, shadow-map and
+fill-buffer state, the epoch (to 0), the counters and the registers in the
+core domain. It does not clear the table memories. Instead, the block writes
+an invalid directory word to every set of every way after each core reset.
+This directory clear takes 256 cycles, during which ``res_ready`` stays low
+and fill records are held in the fill buffer.
+
+The translator's end of the fill link must be reset with the core. The
+translator must release it no later than the block's own release, and then
+holds no credit and no outstanding miss. The block returns the four credits
+of its fill buffer with one ``fill_credit`` pulse in each of its first four
+cycles out of reset. A record may be sent in the cycle after its credit
+pulse, also during the directory clear.
+
+After a core reset every resolution is dropped and counted in ``DROPPED``
+until a resolution with ``res_restart`` set is transferred.
+
+2.2 Register-port reset
+-----------------------
+
+``reg_rst_n`` enters a two-stage synchroniser on ``reg_clk`` and a second one
+on ``clk``. It resets the request capture in the ``reg_clk`` domain and the
+core-side half of the handshake. While the register domain alone is in
+reset, ``reg_ack`` is low, requests are ignored and the core keeps running.
+The first request after the release is served normally.
+
+2.3 One reset alone
+-------------------
+
+A core reset alone never cuts a register transfer in half. A request raised
+while the core is in reset waits without acknowledge until the core leaves
+reset, then completes. A request that was acknowledged before the core reset
+keeps ``reg_ack`` and ``reg_rdata`` until ``reg_req`` falls. A write whose
+acknowledge rose before the core reset took effect has been performed, and
+the reset then sets the register to its reset value.
+
+3. Operation
+============
+
+3.1 Tables
+----------
+
+The block holds a table of up to 2,048 translations (512 sets of four ways)
+and a fully associative shadow map of ``SHADOW_ENTRIES`` translations for
+indirect exits. A translation is found by its guest address and context. The
+set is the XOR of the nine-bit chunks of the 72-bit value {context, address},
+and bit 8 of the set selects one of two banks.
+
+3.2 Fetch
+---------
+
+After a redirect, the block follows the links stored with each translation
+and issues one block a cycle, in the order in which the guest would run them
+if each exit went the predicted way. Each block carries ``fetch_seq``. The
+index increments by one for each block issued, modulo 32. The epoch is the
+number of flushes modulo 8, and the first block after a flush, the redirect
+block, has ``fetch_redirect`` set and index 0.
+
+For each block the chain chooses the exit with the higher link confidence. If
+both links are below the threshold (``CONTROL``), a path-history exit table
+chooses, and ``fetch_low_confidence`` is set. A call exit pushes the block's
+return link on a 12-entry return stack. A return exit follows the top of the
+stack in place of a link (``fetch_source`` 3). An indirect exit, an invalid
+link or an empty stack stops the chain until the next redirect. A full fetch
+queue or prediction queue only pauses it.
+
+At most 32 blocks are outstanding, counted from the oldest block whose
+resolution has not yet been processed.
+
+3.3 Resolution
+--------------
+
+Resolutions must be sent in fetch order, one for each block that the back end
+runs, with ``res_seq`` equal to that block's ``fetch_seq``. The back end may
+run blocks of an old epoch. Their resolutions are dropped and counted, and
+have no other effect.
+
+Each resolution that is not dropped looks up ``res_target`` and
+``res_context``. The outcome is one of the following, decided in this order.
+
+1. ``res_restart`` is set. Fetch is flushed and redirected to the target, as
+   for a mismatch below, whatever the epoch, an older redirect still in
+   progress or an outstanding miss. A restart is never dropped or flushed
+   by an older resolution.
+2. Before the first restart after a core reset, or ``res_seq`` holds an epoch
+   other than the current one: the resolution is dropped.
+3. A miss is outstanding that will redirect (section 3.5): the target is
+   looked up, and a miss sends an insert-only request. Nothing is confirmed,
+   trained or redirected.
+4. The target hits, and the block issued after the resolved one, with the
+   next index of the same epoch, came from the same table entry, which has
+   not been written since: the prediction was right. ``res_confirm`` pulses
+   with ``res_confirm_seq`` equal to ``res_seq``.
+5. The target hits otherwise (wrong block, no block issued yet, or the entry
+   written after the block was read): fetch is flushed and redirected to
+   the hit block, with ``fetch_source`` 1. An indirect resolution that hits
+   in the shadow map redirects from the shadow map instead (``fetch_source``
+   2), one cycle earlier.
+6. The target misses: a miss request is sent. An indirect resolution whose
+   target misses in the table but hits in the shadow map redirects from the
+   shadow map and sends the request as insert-only.
+
+A flush discards every block not yet offered on the fetch port, every
+prediction and every resolution transferred after the flushing one that has
+not yet been processed, other than a restart. The back end must send those
+resolutions again only for blocks it receives after the redirect block.
+
+A demand hit that redirects (case 5) offers its redirect block on the fetch
+port at most 6 cycles after the resolution's transfer, when the fetch queue
+is empty and no fill takes the bank.
+
+3.4 Commit rule
+---------------
+
+A block may be committed by the back end only when it is a redirect block, or
+when ``res_confirm`` has been seen for the resolution of the block issued
+just before it in the same epoch. A block that precedes a miss is confirmed
+by the redirect that the answering fill causes.
+
+3.5 Misses and fills
+--------------------
+
+The block keeps up to four outstanding misses. A miss on a target and context
+that are already outstanding sends no new request. At most one outstanding
+miss redirects. When the fill that answers it is written, fetch is flushed and
+redirected to the filled block (``fetch_source`` 1). A fill answers a miss
+only when its operation is insert and its tag, guest address and context all
+equal the request's. Every flush and every restart makes each outstanding
+miss other than the one being answered insert-only. Its fill is written to
+the table but neither redirects fetch nor holds back later resolutions. A new
+miss on the same target and context, of case 6, makes that entry redirect
+again. With four misses outstanding, a resolution that misses waits, and
+``res_ready`` falls once the skid buffer is full.
+
+An insert writes the translation to the way that already holds the same guest
+address and context, else to an invalid way, else to the least recently used
+way of the set. Two inserts of one address leave one copy, with the later
+record's contents. An invalidate address clears the entry with that address
+and context. An invalidate context clears every entry with that context, and
+invalidate all clears every entry, in 256 cycles. Each operation also updates
+or clears the matching shadow-map entries. A record's credit is returned in
+the cycle after the operation is complete.
+
+A resolution transferred after the credit pulse of a record sees that record's
+effect. For a resolution transferred between ``fill_valid`` and that pulse,
+the order of the two is free. An entry that a fill or invalidate writes is
+no longer confirmed for blocks read from it before the write (case 5 above).
+
+A record that arrives while the translator holds no credit is dropped, and sets
+``STATUS.FILL_OVERRUN``.
+
+3.6 Register map
+----------------
+
+Register addresses are byte addresses of 32-bit registers. Unlisted addresses
+read 0 and ignore writes. Counters wrap and are cleared by a core reset.
+
+======= ============= ====== ===========================================
+Address Name          Access Contents
+======= ============= ====== ===========================================
+0x000   ``ID``        RO     0x54430100
+0x004   ``CONTROL``   RW     bits 1:0 confidence threshold (reset 2),
+                             bit 2 exit table enable (reset 1),
+                             bit 3 shadow map enable (reset 1)
+0x008   ``REGION``    RW     bits 11:0 host region base (reset 0)
+0x00C   ``STATUS``    RW1C   bit 0 fill overrun, bit 1 data parity error,
+                             bit 2 directory clear busy (RO),
+                             bit 3 started (RO, restart seen)
+0x010   ``DROPPED``   RO     resolutions dropped
+0x014   ``REDIRECTS`` RO     redirects
+0x018   ``MISSES``    RO     miss requests sent
+0x01C   ``SHADOW``    RO     redirects from the shadow map
+======= ============= ====== ===========================================
+
+A write to ``CONTROL`` or ``REGION`` takes effect for blocks issued after its
+acknowledge. Bits of ``STATUS`` written with 1 are cleared, others kept.
