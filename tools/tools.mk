@@ -1,0 +1,39 @@
+# =============================================================================
+# tools.mk  Tool commands and their options
+# =============================================================================
+
+# =============================================================================
+# Run settings
+# =============================================================================
+
+THREADS ?= 4
+
+# =============================================================================
+# Commands
+# =============================================================================
+
+# Synthesis: a Tcl script with its words after it
+SYNTH         = gatesyn
+SYNTH_FLAGS   = --run-record
+SYNTH_VERSION = $(shell $(SYNTH) --version)
+
+# Place and route: a Tcl script with OpenROAD's commands, then exit
+PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+
+# Simulator
+SIM = poppy
+
+# Equivalence
+EQUIV = eqcheck
+
+# =============================================================================
+# Scripts
+# =============================================================================
+
+SYNTH_SCRIPT   = tools/synth.tcl
+TIMING_SCRIPT  = tools/timing.tcl
+DEF_SCRIPT     = tools/write_def.tcl
+EQUIV_SCRIPT   = tools/equiv/run.sh
+EQUIV_TEMPLATE = tools/equiv/job.yaml.in
+
+export THREADS SYNTH PNR SIM EQUIV
