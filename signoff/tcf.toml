@@ -6,13 +6,16 @@ include = "signoff/tcf.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+build = "build"
+
 # -----------------------------------------------------------------------------
 # Built views
 # -----------------------------------------------------------------------------
 [files]
-synth = "build/synth/tcf.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
+synth = "$build/synth/tcf.v"
+def   = "$build/pnr/final.def"
+gds   = "$build/pnr/final.gds"
 
 # -----------------------------------------------------------------------------
 # Macros with their own behavioural models
@@ -60,13 +63,151 @@ reason = "raw resets from outside pins enter only the two-stage reset synchronis
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["reg_req"]
-reason = "register request level captured on reg_clk and synchronised into clk"
+from   = ["u_reg_port.request", "u_regs.acknowledge"]
+reason = "four-phase request and acknowledge levels, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.address", "u_reg_port.write", "u_reg_port.write_data"]
+reason = "held stable from the request's rise until the acknowledge returns; used only while the synchronised request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.read_data"]
+reason = "held from the acknowledge's rise until the request falls; captured on reg_clk when the synchronised acknowledge rises"
 
 # -----------------------------------------------------------------------------
 # Structure
 # -----------------------------------------------------------------------------
 [[allow]]
 what   = "unread_input"
-names  = ["fill_reserved"]
-reason = "reserved bits of the 192-bit fill record, ignored by this revision"
+names  = ["fill_reserved",
+          "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "reserved bits: the fill record's 26 spare bits, and write-data bits above the widest register field (12 bits)"
+
+# -----------------------------------------------------------------------------
+# Port budgets that the locked limits leave out: clocks and resets, the
+# shift mode (functional budgets kept, since every port needs a delay in every
+# mode) and the scan ports
+# -----------------------------------------------------------------------------
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "fetch_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "miss_*"
+modes = ["shift"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_req"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_write"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_addr*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_wdata*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_ack"
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_rdata*"
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,199 @@
+# =============================================================================
+# Makefile  Build, check and layout of tcf
+# =============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD          := build
+STAMPS         := $(BUILD)/stamps
+# Empty: the RTL's own default
+SHADOW_ENTRIES ?=
+PYTHON         ?= python3
+
+include tools/tools.mk
+
+# =============================================================================
+# Kit
+# =============================================================================
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+CELL_FAMILIES := AO OA INVBUF SIMPLE SEQ
+CELL_VTS      := LVT RVT SLVT
+MACROS        := fakeram_256x64 fakeram_256x128 fakeram7_256x32
+
+# Liberty of each family, Vt and corner, as the kit names it
+kit_liberty = $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(1)_$(2)_$(3)_nldm_2*.lib*)))
+
+SLOW_LIBS  := $(foreach vt,$(CELL_VTS),$(foreach family,$(CELL_FAMILIES),$(call kit_liberty,$(family),$(vt),SS)))
+FAST_LIBS  := $(foreach vt,$(CELL_VTS),$(foreach family,$(CELL_FAMILIES),$(call kit_liberty,$(family),$(vt),FF)))
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+LEF_FILES  := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+              $(wildcard $(LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) \
+              $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+export PLATFORM_DIR LIB_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS LEF_FILES
+
+# =============================================================================
+# Design
+# =============================================================================
+
+RTL_FILES     := rtl/tcf_pkg.sv $(filter-out rtl/tcf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC      := constraints/tcf_func.sdc
+SHIFT_SDC     := constraints/tcf_shift.sdc
+CELLLIST_DIR  := $(BUILD)/celllist
+DONT_USE      := $(CELLLIST_DIR)/dont_use.txt
+REMOVED       := $(CELLLIST_DIR)/removed.txt
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/tcf.v
+
+export RTL_FILES FUNC_SDC SHIFT_SDC DONT_USE SYNTH_NETLIST SHADOW_ENTRIES
+
+CLEAN_DIRS := $(STAMPS) $(CELLLIST_DIR) $(SYNTH_DIR) $(BUILD)/audit $(BUILD)/equiv $(BUILD)/equiv-selftest $(BUILD)/bench
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# A stage depends on its stamp, which is rewritten only when the sha256 of the
+# stage's input files and settings changes, so that touched but unchanged
+# inputs rebuild nothing. A stamp NAME takes STAMP_FILES_NAME and STAMP_WORDS_NAME.
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(STAMP_WORDS_$*)'; sha256sum $(STAMP_FILES_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* changed"; fi
+
+FORCE:
+
+.PHONY: all synth celllist timing audit audit-selftest equiv equiv-selftest model bench clean FORCE
+
+all: synth audit-selftest audit
+
+# =============================================================================
+# Cell list
+# =============================================================================
+
+STAMP_FILES_celllist := scripts/cell_list.py $(SLOW_LIBS)
+
+$(DONT_USE) $(REMOVED) $(CELLLIST_DIR)/synth_dont_use.txt &: $(STAMPS)/celllist.sha
+	@test $(words $(SLOW_LIBS)) -eq 15 || { echo "celllist: FAIL, $(words $(SLOW_LIBS)) of 15 Liberty files found under $(LIB_DIR)"; exit 1; }
+	mkdir -p $(CELLLIST_DIR)
+	$(PYTHON) scripts/cell_list.py --out $(CELLLIST_DIR) $(SLOW_LIBS) | tee $(CELLLIST_DIR)/cell_list.log
+
+celllist: $(DONT_USE)
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+# Combinational SLVT cells are priced up so that only the latest paths use them
+SYNTH_LEAK_PRICE ?= 0.30
+# Medium effort, whose netlists the equivalence proof settles in about a minute
+SYNTH_EFFORT     ?= medium
+
+STAMP_FILES_synth := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(CELLLIST_DIR)/synth_dont_use.txt \
+                     $(SLOW_LIBS) $(MACRO_LIBS)
+STAMP_WORDS_synth = $(SHADOW_ENTRIES) $(SYNTH_LEAK_PRICE) $(SYNTH_EFFORT) $(SYNTH_VERSION)
+
+$(STAMPS)/synth.sha: $(CELLLIST_DIR)/synth_dont_use.txt
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=tcf SYNTH_DIR=$(SYNTH_DIR) SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_DONT_USE=$(CELLLIST_DIR)/synth_dont_use.txt SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH) $(SYNTH_FLAGS) $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+# Quick timing of the netlist at the slow corner, ideal clocks and no wires
+timing: $(SYNTH_NETLIST)
+	TIMING_NETLIST=$(SYNTH_NETLIST) TIMING_OUT=$(SYNTH_DIR)/timing.txt $(PNR) $(TIMING_SCRIPT) \
+	  2>&1 | tee $(SYNTH_DIR)/timing.log
+
+# =============================================================================
+# Cell-list audit
+# =============================================================================
+
+# Every netlist and database built so far, as it stands: the audit rebuilds
+# nothing. A database without a DEF of its own beside it is audited through a
+# DEF written from it.
+AUDIT_NETLISTS  = $(wildcard $(SYNTH_NETLIST) $(BUILD)/pnr/*.v)
+AUDIT_FLOW_DEFS = $(wildcard $(BUILD)/pnr/*.def)
+AUDIT_DATABASES = $(filter-out $(AUDIT_FLOW_DEFS:.def=.odb),$(wildcard $(BUILD)/pnr/*.odb))
+AUDIT_DB_DEFS   = $(patsubst $(BUILD)/pnr/%.odb,$(BUILD)/audit/%.def,$(AUDIT_DATABASES))
+
+$(BUILD)/audit/%.def: FORCE
+	mkdir -p $(@D)
+	DEF_DB=$(BUILD)/pnr/$*.odb DEF_OUT=$@ $(PNR) $(DEF_SCRIPT) > $@.log 2>&1
+
+audit: $(REMOVED) $(AUDIT_DB_DEFS)
+	@test -n "$(strip $(AUDIT_NETLISTS) $(AUDIT_FLOW_DEFS) $(AUDIT_DB_DEFS))" || { echo "audit: FAIL, nothing built to audit"; exit 1; }
+	$(PYTHON) scripts/audit_cells.py --removed $(REMOVED) $(AUDIT_NETLISTS) $(AUDIT_FLOW_DEFS) $(AUDIT_DB_DEFS)
+
+# Passes only if the audit fails on the netlist that holds a removed cell
+audit-selftest: $(REMOVED)
+	mkdir -p $(BUILD)/audit
+	! $(PYTHON) scripts/audit_cells.py --removed $(REMOVED) tests/cases/audit_bad.v > $(BUILD)/audit/selftest.log
+	grep -q 'u_removed is a removed cell NAND5xp2_ASAP7_75t_R' $(BUILD)/audit/selftest.log
+	@echo "audit-selftest: the audit failed on tests/cases/audit_bad.v, as it must"
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+
+# The last netlist of the flow, as the flow's FLOW_NETLISTS names them. The
+# proof rebuilds no layout: a layout netlist older than the synthesised one
+# no longer stands for the RTL, and fails.
+EQUIV_NETLIST ?= $(lastword $(SYNTH_NETLIST) $(wildcard $(FLOW_NETLISTS)))
+
+equiv: $(SYNTH_NETLIST)
+	@test ! $(SYNTH_NETLIST) -nt $(EQUIV_NETLIST) || { echo "equiv: FAIL, $(EQUIV_NETLIST) is older than $(SYNTH_NETLIST)"; exit 1; }
+	EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_TEMPLATE=$(EQUIV_TEMPLATE) STAGES=$(SYNTH_DIR)/stages \
+	  $(EQUIV_SCRIPT) $(BUILD)/equiv
+
+# Passes only if the proof fails on a copy of the netlist with an inverter
+# put in front of res_ready
+equiv-selftest: $(SYNTH_NETLIST)
+	mkdir -p $(BUILD)/equiv-selftest
+	sed -e 's/\.\([A-Za-z0-9]*\)(res_ready)/.\1(selftest_net)/' \
+	    -e '/^ *output res_ready;/a\  wire selftest_net;' \
+	    -e 's/^endmodule/  INVx1_ASAP7_75t_R selftest_invert (.A(selftest_net), .Y(res_ready));\nendmodule/' \
+	  $(SYNTH_NETLIST) > $(BUILD)/equiv-selftest/tcf_bad.v
+	grep -q 'selftest_invert' $(BUILD)/equiv-selftest/tcf_bad.v
+	! EQUIV_NETLIST=$(BUILD)/equiv-selftest/tcf_bad.v EQUIV_TEMPLATE=$(EQUIV_TEMPLATE) STAGES=$(SYNTH_DIR)/stages \
+	  $(EQUIV_SCRIPT) $(BUILD)/equiv-selftest/run > $(BUILD)/equiv-selftest/run.log 2>&1
+	grep -q 'equiv: FAIL, not equivalent' $(BUILD)/equiv-selftest/run.log
+	@echo "equiv-selftest: the proof failed on the altered netlist, as it must"
+
+# =============================================================================
+# Protocol model and testbench
+# =============================================================================
+
+model:
+	model/murphi/run.sh
+
+BENCH_TOP  ?= tcf_tb
+BENCH_SEED ?= 1
+
+bench:
+	mkdir -p $(BUILD)/bench
+	$(SIM) sim -f tb/bench.f --top $(BENCH_TOP) --seed $(BENCH_SEED) 2>&1 | tee $(BUILD)/bench/bench.log
+	grep -qx 'BENCH PASS' $(BUILD)/bench/bench.log
+
+# =============================================================================
+# Layout
+# =============================================================================
+
+include flow/stages.mk
+
+# =============================================================================
+# Clean
+# =============================================================================
+
+clean:
+	rm -rf $(CLEAN_DIRS)
