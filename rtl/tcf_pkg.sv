@@ -140,4 +140,65 @@ package tcf_pkg;
     return ^bits;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Core sizes: path history, exit-table index and partial tag
+  // ---------------------------------------------------------------------------
+  localparam int HISTORY_BITS     = 13;
+  localparam int EXIT_INDEX_BITS  = 11;
+  localparam int EXIT_TAG_BITS    = 13;
+  localparam int STACK_INDEX_BITS = 4;
+
+  // ---------------------------------------------------------------------------
+  // Resolution as held in the demand pipeline
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [GUEST_BITS-1:0]   target;
+    logic [CONTEXT_BITS-1:0] context_id;
+    logic [SEQ_BITS-1:0]     seq;
+    logic                    exit_taken;
+    logic [1:0]              kind;
+    logic                    restart;
+    logic [OFFSET_BITS-1:0]  return_offset;
+  } resolution_t;
+
+  // ---------------------------------------------------------------------------
+  // Checkpoint kept with each prediction: state before the block's own exit
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic [HISTORY_BITS-1:0]     history;
+    logic [STACK_INDEX_BITS-1:0] stack_top;
+    logic [STACK_INDEX_BITS-1:0] stack_count;
+    return_link_t                stack_link;
+  } checkpoint_t;
+
+  // Exit-table entry that the chain consulted for a block
+  typedef struct packed {
+    logic                       used;
+    logic [EXIT_INDEX_BITS-1:0] index;
+    logic [EXIT_TAG_BITS-1:0]   tag;
+  } exit_use_t;
+
+  // ---------------------------------------------------------------------------
+  // Table write report of a fill or invalidate: one set, one bit a macro
+  // (bank * 4 + way)
+  // ---------------------------------------------------------------------------
+  typedef struct packed {
+    logic                   valid;
+    logic [SET_BITS-1:0]    set;
+    logic [BANKS*WAYS-1:0]  ways;
+  } write_report_t;
+
+  function automatic logic report_hits(input write_report_t report, input pointer_t pointer);
+    return report.valid && (report.set == pointer.set) && report.ways[{pointer.bank, pointer.way}];
+  endfunction
+
+  // Exit-table index and partial tag of a block reached with a given history
+  function automatic logic [EXIT_INDEX_BITS-1:0] exit_index(input pointer_t pointer, input logic [HISTORY_BITS-1:0] history);
+    return pointer ^ history[EXIT_INDEX_BITS-1:0];
+  endfunction
+
+  function automatic logic [EXIT_TAG_BITS-1:0] exit_tag(input pointer_t pointer, input logic [HISTORY_BITS-1:0] history);
+    return {history[HISTORY_BITS-1:EXIT_INDEX_BITS], pointer};
+  endfunction
+
 endpackage
