@@ -1,0 +1,1731 @@
+// =============================================================================
+// tcf_tb_tests.svh  Test sequences of the fetch-unit testbench
+// =============================================================================
+
+  // ===========================================================================
+  // Sequencer steps (all act at the falling edge of clk)
+  // ===========================================================================
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_commits(int count, int limit);
+    longint target;
+    int     waited;
+    target = commits + count;
+    waited = 0;
+    while (commits < target && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (commits < target) begin
+      fail($sformatf("only %0d of %0d commits within %0d cycles", commits - (target - count), count, limit));
+    end
+  endtask
+
+  // Release the block; the translator's end leaves reset `lead` cycles before
+  task automatic core_release(int lead);
+    for (int step = -3; step <= 2; step++) begin
+      if (step == 2 - lead) begin
+        translator_in_reset = 1'b0;
+      end
+      if (step == 0) begin
+        rst_n = 1'b1;
+      end
+      if (step < 2) begin
+        @(negedge clk);
+      end
+    end
+  endtask
+
+  task automatic core_reset(int hold, int lead);
+    rst_n = 1'b0;
+    translator_reset();
+    wait_cycles(hold + 3);
+    core_release(lead);
+  endtask
+
+  task automatic power_on();
+    wait_cycles(6);
+    reg_rst_n = 1'b1;
+    wait_cycles(2);
+    core_release(0);
+  endtask
+
+  task automatic measure_window(int cycles);
+    measure_edges       = 0;
+    measure_resolutions = 0;
+    measure_chain       = 0;
+    measure_blocks      = 0;
+    measure_redirects   = 0;
+    measuring           = 1'b1;
+    wait_cycles(cycles);
+    measuring           = 1'b0;
+  endtask
+
+  function automatic real rate(longint count);
+    return (measure_edges > 0) ? real'(count) / real'(measure_edges) : 0.0;
+  endfunction
+
+  // Wait until the translator has nothing left to send and every credit is back
+  task automatic wait_translator_idle(int limit);
+    int waited;
+    waited = 0;
+    while ((own_queue.size() > 0 || answer_queue.size() > 0 || in_flight > 0 || fill_driven) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // Wait until the resolution of `block` on the guest path is sent
+  task automatic wait_resolution_of(int block, int limit, output bit found, input int exit_wanted = -1);
+    int waited;
+    int last;
+    found  = 1'b0;
+    waited = 0;
+    while (!found && waited < limit) begin
+      @(negedge clk);
+      waited++;
+      last = resolution_log.size() - 1;
+      if (last >= 0 && resolution_log[last].block == block && resolution_log[last].position >= 0 &&
+          resolution_log[last].transfer_edge == edge_number &&
+          (exit_wanted < 0 || resolution_log[last].exit_taken == exit_wanted)) begin
+        found = 1'b1;
+      end
+    end
+  endtask
+
+  // A new path from `block` on, entered through a back-end restart
+  task automatic interrupt(int block);
+    send_restart(block, 1'b1);
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] value;
+    traffic_on   = 1'b0;
+    answers_held = 1'b0;
+    wait_cycles(100);
+    wait_translator_idle(6000);
+    if (!translator_in_reset && credits != 4) begin
+      fail($sformatf("translator holds %0d credits with no record outstanding, expected 4", credits));
+    end
+    register_check_all();
+    register_read(12'h020, value);
+    $display("INFO edges %0d commits %0d redirects %0d (shadow %0d) misses %0d resolutions %0d dropped %0d",
+             edge_number, commits, count_redirects, count_shadow, count_misses, count_resolutions, count_dropped);
+    $display("INFO sources chain %0d demand %0d shadow %0d stack %0d, low confidence %0d",
+             source_count[0], source_count[1], source_count[2], source_count[3], low_confidence_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // ===========================================================================
+  // Programs
+  // ===========================================================================
+  // Loop of `count` blocks whose consecutive blocks alternate banks
+  function automatic void build_loop(int count, ref int blocks [$], input int context_value = 1);
+    for (int i = 0; i < count; i++) begin
+      blocks.push_back(guest.add_block(i % 2, -1, context_value, rng.range(2, 48)));
+    end
+    for (int i = 0; i < count; i++) begin
+      guest.set_exit(blocks[i], 0, KIND_DIRECT, blocks[(i + 1) % count]);
+      guest.set_exit(blocks[i], 1, KIND_DIRECT, blocks[(i + 2) % count]);
+    end
+  endfunction
+
+  // Side block on exit 1 of `from`, returning to `to`
+  function automatic int add_side(int from, int to);
+    int side;
+    side = guest.add_block(rng.range(0, 1), -1, guest.context_id[from], rng.range(2, 48));
+    guest.set_exit(from, 1, KIND_DIRECT, side);
+    guest.set_exit(side, 0, KIND_DIRECT, to);
+    guest.set_exit(side, 1, KIND_DIRECT, to);
+    return side;
+  endfunction
+
+  // Random guest: a ring with calls, returns, indirect dispatch and set collisions
+  function automatic void build_random_program(int ring_size, ref int ring [$], ref int handlers [$]);
+    int functions [$];
+    int members [$];
+    int group;
+    int crowded_set;
+    int function_entry;
+    int function_exit;
+    int block;
+    int handler_count;
+
+    // Ring, built backwards so that a caller can sit below its continuation
+    ring.delete();
+    for (int i = 0; i < ring_size; i++) begin
+      ring.push_back(-1);
+    end
+    crowded_set = rng.range(0, 511);
+    for (int i = ring_size - 1; i >= 0; i--) begin
+      if (i < ring_size - 1 && rng.chance(25)) begin
+        ring[i] = guest.add_caller(ring[i + 1], -1, -1);
+      end else if (rng.chance(15)) begin
+        ring[i] = guest.add_at(guest.address_for(crowded_set, 0, 1), 1, rng.range(1, 200));
+      end else begin
+        ring[i] = guest.add_block(rng.range(0, 1), -1, rng.chance(20) ? 2 : 1, rng.range(1, 200));
+      end
+    end
+
+    // Two functions: one block and two blocks
+    function_entry = guest.add_block(rng.range(0, 1), -1, 1, rng.range(1, 100));
+    guest.set_exit(function_entry, 0, KIND_RETURN, 0);
+    guest.set_exit(function_entry, 1, KIND_RETURN, 0);
+    functions.push_back(function_entry);
+    function_exit  = guest.add_block(rng.range(0, 1), -1, 1, rng.range(1, 100));
+    function_entry = guest.add_block(rng.range(0, 1), -1, 1, rng.range(1, 100));
+    guest.set_exit(function_entry, 0, KIND_DIRECT, function_exit);
+    guest.set_exit(function_entry, 1, KIND_DIRECT, function_exit);
+    guest.set_exit(function_exit, 0, KIND_RETURN, 0);
+    guest.set_exit(function_exit, 1, KIND_RETURN, 0);
+    functions.push_back(function_entry);
+
+    // Handlers of an indirect dispatch
+    handler_count = 6;
+    for (int i = 0; i < handler_count; i++) begin
+      handlers.push_back(guest.add_block(rng.range(0, 1), (i < 2) ? crowded_set : -1, 1, rng.range(1, 100)));
+    end
+
+    // Exits of the ring
+    for (int i = 0; i < ring_size; i++) begin
+      block = ring[i];
+      if (i < ring_size - 1 && guest.address[ring[i + 1]] > guest.address[block] &&
+          guest.address[ring[i + 1]] - guest.address[block] < 64'd4096 && rng.chance(70)) begin
+        guest.set_call(block, 0, functions[rng.range(0, 1)], ring[i + 1]);
+      end else if (rng.chance(12)) begin
+        members.delete();
+        foreach (handlers[h]) begin
+          members.push_back(handlers[h]);
+        end
+        group = guest.add_group(members, 1'b1);
+        guest.set_indirect(block, 0, group);
+        foreach (handlers[h]) begin
+          guest.set_exit(handlers[h], 0, KIND_DIRECT, ring[(i + 1) % ring_size]);
+          guest.set_exit(handlers[h], 1, KIND_DIRECT, ring[(i + 1) % ring_size]);
+        end
+      end else begin
+        guest.set_exit(block, 0, KIND_DIRECT, ring[(i + 1) % ring_size]);
+      end
+      guest.set_exit(block, 1, KIND_DIRECT, ring[rng.range(0, ring_size - 1)]);
+      case (rng.range(0, 5))
+        0:       guest.set_policy(block, POLICY_RANDOM, rng.range(5, 40));
+        1:       guest.set_policy(block, POLICY_PERIOD, rng.range(2, 5));
+        2:       guest.set_policy(block, POLICY_CYCLE, rng.range(1, 255));
+        default: guest.set_policy(block, POLICY_FIXED, 0);
+      endcase
+    end
+    guest.return_fallback = ring[0];
+    guest.current         = ring[0];
+  endfunction
+
+  // ===========================================================================
+  // Run: sustained workload
+  // ===========================================================================
+  task automatic test_workload();
+    int  loop [$];
+    int  sides [$];
+    int  best_latency;
+    real best_rate;
+    real demand_rate;
+    real chain_rate;
+
+    build_loop(64, loop);
+    sides.push_back(add_side(loop[10], loop[11]));
+    sides.push_back(add_side(loop[37], loop[38]));
+    sides.push_back(add_side(loop[52], loop[53]));
+    guest.current         = loop[0];
+    guest.return_fallback = loop[0];
+    insert_all();
+    backend_latency  = 8;
+    answer_delay_min = 10;
+    answer_delay_max = 20;
+    power_on();
+    traffic_on = 1'b1;
+
+    // Training passes until the chain runs at one block a cycle
+    for (int window = 0; window < 40; window++) begin
+      measure_window(256);
+      if (rate(measure_blocks) > 0.99) begin
+        break;
+      end
+    end
+
+    // Back-end latency whose phase puts demand and chain in different banks
+    best_rate    = -1.0;
+    best_latency = 8;
+    for (int latency = 8; latency <= 9; latency++) begin
+      backend_latency = latency;
+      wait_cycles(64);
+      measure_window(1024);
+      if (rate(measure_chain) > best_rate) begin
+        best_rate    = rate(measure_chain);
+        best_latency = latency;
+      end
+    end
+    backend_latency = best_latency;
+    wait_cycles(64);
+
+    // Throughput window
+    measure_window(6000);
+    demand_rate = rate(measure_resolutions);
+    chain_rate  = rate(measure_chain);
+    if (measure_redirects != 0) begin
+      fail($sformatf("%0d redirects in the trained loop", measure_redirects));
+    end
+
+    // Mispredicts that hit, with the fetch queue drained
+    measuring_latency = 1'b1;
+    foreach (sides[i]) begin
+      guest.set_policy((i == 0) ? loop[10] : (i == 1) ? loop[37] : loop[52], POLICY_PERIOD, 2);
+    end
+    for (int guard = 0; guard < 80 && latency_samples < 16; guard++) begin
+      wait_cycles(100);
+    end
+    measuring_latency = 1'b0;
+    guest.set_policy(loop[10], POLICY_FIXED, 0);
+    guest.set_policy(loop[37], POLICY_FIXED, 0);
+    guest.set_policy(loop[52], POLICY_FIXED, 0);
+    wait_cycles(500);
+    if (latency_samples < 8) begin
+      fail($sformatf("only %0d demand-hit latency samples", latency_samples));
+    end
+    $display("INFO back-end latency %0d, demand-hit latency samples %0d", best_latency, latency_samples);
+    $display("FIGURE demand_lookups_per_cycle %0.4f", demand_rate);
+    $display("FIGURE chained_blocks_per_cycle %0.4f", chain_rate);
+    $display("FIGURE demand_hit_latency_cycles %0d", latency_worst);
+  endtask
+
+  // ===========================================================================
+  // Run: random traffic
+  // ===========================================================================
+  task automatic random_operation(ref int ring [$]);
+    int choice;
+    int block;
+    block  = rng.range(0, guest.block_count - 1);
+    choice = rng.range(0, 99);
+    if (choice < 35) begin
+      schedule_insert(block);
+    end else if (choice < 50) begin
+      schedule_update(block);
+    end else if (choice < 62) begin
+      schedule_invalidate(RECORD_INV, block, 0);
+    end else if (choice < 66) begin
+      schedule_invalidate(RECORD_INV_CTX, 0, 2);
+    end else if (choice < 68) begin
+      schedule_invalidate(RECORD_INV_ALL, 0, 0);
+    end else if (choice < 80) begin
+      schedule_insert(block);
+      schedule_insert(block, rng.range(0, 3));
+    end else begin
+      schedule_insert(guest.at(committed_position + rng.range(1, 12)).block);
+    end
+  endtask
+
+  task automatic test_random();
+    int          ring [$];
+    int          handlers [$];
+    int          handler;
+    int          ticks;
+    logic [31:0] value;
+
+    build_random_program(40, ring, handlers);
+    handler = guest.add_block(rng.range(0, 1), -1, 1, 9);
+    guest.set_exit(handler, 0, KIND_DIRECT, ring[0]);
+    guest.set_exit(handler, 1, KIND_DIRECT, ring[0]);
+    for (int i = 0; i < guest.block_count; i++) begin
+      if (rng.chance(60)) begin
+        schedule_insert(i);
+      end
+    end
+    backend_latency        = rng.range(2, 14);
+    backend_run_percent    = rng.range(70, 100);
+    resolution_gap_percent = rng.range(0, 20);
+    fetch_ready_percent    = rng.range(75, 100);
+    answer_delay_min       = 3;
+    answer_delay_max       = rng.range(20, 90);
+    duplicate_percent      = 15;
+    miss_ready_percent     = rng.range(60, 100);
+    backend_lazy           = rng.chance(50);
+    power_on();
+    traffic_on = 1'b1;
+
+    ticks = 0;
+    while (ticks < 180) begin
+      wait_cycles(100);
+      ticks++;
+      if (rng.chance(35)) begin
+        random_operation(ring);
+      end
+      if (ticks % 20 == 0) begin
+        backend_latency        = rng.range(0, 16);
+        backend_run_percent    = rng.range(60, 100);
+        resolution_gap_percent = rng.range(0, 25);
+        fetch_ready_percent    = rng.range(60, 100);
+        backend_lazy           = rng.chance(50);
+        stale_per_redirect     = rng.chance(30) ? rng.range(1, 3) : 0;
+      end
+      if (rng.chance(4)) begin
+        fetch_stall_left = rng.range(5, 40);
+      end
+      if (rng.chance(3)) begin
+        interrupt(handler);
+      end
+      if (rng.chance(10)) begin
+        register_post(1'b0, rng.range(0, 9) * 4, 0);
+      end
+      if (rng.chance(4)) begin
+        register_post(1'b1, ADDRESS_CONTROL, rng.range(0, 15));
+      end
+      if (rng.chance(3)) begin
+        register_post(1'b1, ADDRESS_REGION, rng.range(0, 4095));
+      end
+      if (seed % 2 == 0 && ticks == 90) begin
+        core_reset(rng.range(0, 8), rng.range(0, 5));
+      end
+      if (seed % 2 == 0 && ticks == 120) begin
+        reg_rst_n = 1'b0;
+        wait_cycles(30);
+        reg_rst_n = 1'b1;
+        register_post(1'b0, ADDRESS_ID, 0);
+      end
+    end
+    register_wait_idle();
+    register_read(ADDRESS_DROPPED, value);
+  endtask
+
+  // ===========================================================================
+  // Common steps of the directed runs
+  // ===========================================================================
+  task automatic run_until_steady(int windows);
+    for (int window = 0; window < windows; window++) begin
+      measure_window(256);
+      if (rate(measure_blocks) > 0.97 && measure_redirects == 0) begin
+        break;
+      end
+    end
+  endtask
+
+  // Take exit 1 of `block` at its next run only
+  task automatic take_exit_once(int block, int limit = 3000);
+    bit found;
+    guest.set_policy(block, POLICY_FIXED, 1);
+    wait_resolution_of(block, limit, found, 1);
+    guest.set_policy(block, POLICY_FIXED, 0);
+    if (!found) begin
+      fail($sformatf("block %h was not run within %0d cycles", guest.address[block], limit));
+    end
+  endtask
+
+  task automatic wait_miss_for(int block, int limit, output bit found);
+    int waited;
+    found  = 1'b0;
+    waited = 0;
+    while (!found && waited < limit) begin
+      @(negedge clk);
+      waited++;
+      found = miss_count_for.exists(guest.address[block]);
+    end
+  endtask
+
+  // Cycles from the last path resolution of `block` to the next resolution (restart only if asked)
+  function automatic int gap_after(int block, bit restart_only);
+    for (int i = resolution_log.size() - 1; i >= 0; i--) begin
+      if (resolution_log[i].block == block && resolution_log[i].position >= 0 && !resolution_log[i].restart) begin
+        for (int j = i + 1; j < resolution_log.size(); j++) begin
+          if (!restart_only || resolution_log[j].restart) begin
+            return int'(resolution_log[j].transfer_edge - resolution_log[i].transfer_edge);
+          end
+        end
+        return -1;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int redirect_count_to(int block);
+    return redirects_to.exists(block) ? redirects_to[block] : 0;
+  endfunction
+
+  function automatic int miss_count_of(int block);
+    return miss_count_for.exists(guest.address[block]) ? miss_count_for[guest.address[block]] : 0;
+  endfunction
+
+  function automatic void insert_all_but(int excluded [$]);
+    bit skip;
+    for (int block = 0; block < guest.block_count; block++) begin
+      skip = 1'b0;
+      foreach (excluded[i]) begin
+        if (excluded[i] == block) begin
+          skip = 1'b1;
+        end
+      end
+      if (!skip) begin
+        schedule_insert(block);
+      end
+    end
+  endfunction
+
+  // ===========================================================================
+  // Run: epochs (old-epoch and wrong-path resolutions, review finding R1)
+  // ===========================================================================
+  task automatic test_epochs();
+    int  loop [$];
+    int  excluded [$];
+    int  side;
+    int  other;
+    int  missing;
+    int  wrong;
+    int  redirects_start;
+    int  misses_before;
+    bit  found;
+
+    build_loop(24, loop);
+    side    = add_side(loop[10], loop[11]);
+    other   = guest.add_block(1, -1, 1, 5);
+    missing = guest.add_block(0, -1, 1, 7);
+    guest.set_exit(other, 0, KIND_DIRECT, loop[0]);
+    guest.set_exit(missing, 0, KIND_DIRECT, loop[0]);
+    guest.current         = loop[0];
+    guest.return_fallback = loop[0];
+    excluded.push_back(missing);
+    insert_all_but(excluded);
+    backend_latency = 6;
+    power_on();
+    traffic_on = 1'b1;
+    run_until_steady(30);
+
+    // Old-epoch resolutions 1 to 15 cycles after each redirect
+    guest.set_policy(loop[10], POLICY_PERIOD, 2);
+    wait_cycles(1200);
+    backend_lazy       = 1'b1;
+    stale_per_redirect = 2;
+    for (int latency = 0; latency <= 14; latency++) begin
+      backend_latency = latency;
+      wait_cycles(260);
+    end
+    stale_per_redirect = 0;
+    backend_lazy       = 1'b0;
+    backend_latency    = 6;
+    guest.set_policy(loop[10], POLICY_FIXED, 0);
+    run_until_steady(20);
+    if (count_dropped < 40) begin
+      fail($sformatf("only %0d old-epoch resolutions were sent", count_dropped));
+    end
+
+    // R11 one cycle behind a mispredicting R10: target differs, equals, misses
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+        wrong         = (variant == 0) ? other : (variant == 1) ? side : missing;
+        redirects_start        = count_redirect_blocks;
+        misses_before = miss_count_of(missing);
+        wrong_targets.delete();
+        wrong_targets.push_back(wrong);
+        take_exit_once(loop[10]);
+        wait_cycles(4);
+        if (gap_after(loop[10], 1'b0) != 1) begin
+          fail($sformatf("R11 was sent %0d cycles after R10, not one", gap_after(loop[10], 1'b0)));
+        end
+        wait_cycles(146);
+        if (wrong_targets.size() != 0) begin
+          fail("the wrong-path resolution behind the mispredict was not sent");
+        end
+        if (count_redirect_blocks - redirects_start != 1) begin
+          fail($sformatf("variant %0d: %0d redirects for one mispredict", variant, count_redirect_blocks - redirects_start));
+        end
+        if (miss_count_of(missing) != misses_before) begin
+          fail("a flushed resolution sent a miss request");
+        end
+      end
+    end
+
+    // Dropped resolutions wrote nothing: the trained loop runs without a redirect
+    wait_cycles(200);
+    redirects_start = count_redirect_blocks;
+    wait_cycles(1500);
+    if (count_redirect_blocks != redirects_start) begin
+      fail($sformatf("%0d redirects in the trained loop after the flushed resolutions",
+                     count_redirect_blocks - redirects_start));
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: miss (R9, R2 refill, four misses, fill matching)
+  // ===========================================================================
+  task automatic test_miss();
+    int     loop [$];
+    int     far [$];
+    longint miss_edge;
+    longint offers_at_miss;
+    longint answer_edge;
+    longint low_before;
+    real    fetch_rate;
+    real    chain_rate;
+    bit     found;
+    int     open_tag;
+    int     redirects_before;
+
+    build_loop(32, loop);
+    for (int i = 0; i < 12; i++) begin
+      far.push_back(guest.add_block(i % 2, -1, 1, rng.range(2, 40)));
+      guest.set_exit(far[i], 0, KIND_DIRECT, loop[6]);
+      guest.set_exit(far[i], 1, KIND_DIRECT, loop[6]);
+    end
+    guest.set_exit(loop[5], 1, KIND_DIRECT, far[0]);
+    guest.current         = loop[0];
+    guest.return_fallback = loop[0];
+    foreach (loop[i]) begin
+      schedule_insert(loop[i]);
+    end
+    backend_latency  = 6;
+    answer_delay_min = 70;
+    answer_delay_max = 80;
+    power_on();
+    traffic_on = 1'b1;
+    run_until_steady(30);
+    measure_window(512);
+    chain_rate = rate(measure_blocks);
+
+    // Miss while fetch goes on down the chain; a second miss goes out meanwhile
+    wrong_targets.delete();
+    wrong_targets.push_back(far[1]);
+    fork
+      take_exit_once(loop[5]);
+    join_none
+    wait_miss_for(far[0], 3000, found);
+    miss_edge      = edge_number;
+    offers_at_miss = offers_total;
+    while (!answer_seen_edge.exists(far[0]) && edge_number < miss_edge + 400) begin
+      @(negedge clk);
+    end
+    answer_edge = edge_number;
+    fetch_rate  = real'(offers_total - offers_at_miss) / real'(answer_edge - miss_edge);
+    $display("INFO blocks per cycle between miss and fill %0.3f, before the miss %0.3f", fetch_rate, chain_rate);
+    if (fetch_rate < 0.95 * chain_rate) begin
+      fail($sformatf("fetch ran at %0.3f blocks a cycle while a miss was outstanding, %0.3f before",
+                     fetch_rate, chain_rate));
+    end
+    if (!miss_count_for.exists(guest.address[far[1]])) begin
+      fail("no second miss request while the first was outstanding");
+    end
+    wait_cycles(300);
+    if (redirect_count_to(far[1]) != 0) begin
+      fail("the fill of an insert-only miss redirected fetch");
+    end
+
+    // Relookup of the filled block after its first resolution trained it
+    answer_delay_min = 10;
+    answer_delay_max = 20;
+    redirects_before = redirect_count_to(far[0]);
+    take_exit_once(loop[5]);
+    wait_cycles(200);
+    if (redirect_count_to(far[0]) != redirects_before + 1) begin
+      fail("relookup of the filled block did not redirect to it");
+    end
+
+    // Four misses outstanding: a fifth waits and res_ready falls
+    answers_held = 1'b1;
+    guest.set_exit(loop[5], 1, KIND_DIRECT, far[2]);
+    wrong_targets.delete();
+    for (int i = 3; i < 9; i++) begin
+      wrong_targets.push_back(far[i]);
+    end
+    low_before = ready_low_edges;
+    take_exit_once(loop[5]);
+    wait_cycles(200);
+    if (ready_low_edges == low_before) begin
+      fail("res_ready stayed high with four misses outstanding");
+    end
+    answers_held = 1'b0;
+    wrong_targets.delete();
+    wait_cycles(800);
+
+    // A fill answers only on tag, guest address and context
+    answers_held = 1'b1;
+    guest.set_exit(loop[5], 1, KIND_DIRECT, far[9]);
+    take_exit_once(loop[5]);
+    wait_miss_for(far[9], 500, found);
+    wait_cycles(4);
+    open_tag = -1;
+    foreach (open_misses[i]) begin
+      if (open_misses[i].target == guest.address[far[9]]) begin
+        open_tag = open_misses[i].tag;
+      end
+    end
+    if (open_tag < 0) begin
+      fail("miss of the tag test not outstanding");
+    end else begin
+      foreign_block   = far[10];
+      foreign_tag     = open_tag;
+      foreign_context = guest.context_id[far[10]];
+      foreign_request = 1'b1;
+      wait_cycles(20);
+      foreign_block   = far[9];
+      foreign_tag     = open_tag;
+      foreign_context = guest.context_id[far[9]] ^ 8'h40;
+      foreign_request = 1'b1;
+      wait_cycles(20);
+      own_queue.push_back('{op: RECORD_INSERT, block: far[9], version: -1, new_version: 1'b0, context_value: 0,
+                            tag: open_tag ^ 8'h55, answer: 1'b0, overrun: 1'b0, foreign: 1'b0, due: edge_number});
+      wait_cycles(150);
+      if (redirect_count_to(far[9]) != 0) begin
+        fail("a fill that does not match the miss's tag, address and context redirected fetch");
+      end
+    end
+    answers_held = 1'b0;
+    wait_cycles(400);
+    if (redirect_count_to(far[9]) != 1) begin
+      fail("the answering fill did not redirect to the missed block");
+    end
+    guest.set_exit(loop[5], 1, KIND_DIRECT, far[11]);
+    take_exit_once(loop[5]);
+    wait_cycles(300);
+  endtask
+
+  // ===========================================================================
+  // Run: fills (R2 held word, confidence, duplicates, invalidates)
+  // ===========================================================================
+  task automatic test_fills();
+    int          single;
+    int          loop [$];
+    int          excluded [$];
+    int          fillers [$];
+    int          missing;
+    int          replacement;
+    longint      third_confirm;
+    longint      low_after;
+    longint      low_seen;
+    longint      confirms_start;
+    bit          found;
+    int          set;
+    logic [31:0] value;
+
+    // One-block loop: confidence reaches 3 after three correct resolutions
+    single = guest.add_block(0, -1, 1, 12);
+    guest.set_exit(single, 0, KIND_DIRECT, single);
+    guest.set_exit(single, 1, KIND_DIRECT, single);
+
+    // Loop with a block whose set is full, for the victim cases
+    build_loop(16, loop);
+    set     = guest.fold_index(guest.address[loop[6]], 1);
+    missing = guest.add_at(guest.address_for(set ^ 1, 0, 1), 1, 9);
+    set     = guest.fold_index(guest.address[missing], 1);
+    for (int i = 0; i < 3; i++) begin
+      fillers.push_back(guest.add_at(guest.address_for(set, 0, 1), 1, 5));
+      guest.set_exit(fillers[i], 0, KIND_DIRECT, loop[0]);
+    end
+    replacement = guest.add_at(guest.address_for(set, 0, 1), 1, 11);
+    guest.set_exit(missing, 0, KIND_DIRECT, loop[4]);
+    guest.set_exit(missing, 1, KIND_DIRECT, loop[4]);
+    guest.set_exit(replacement, 0, KIND_DIRECT, loop[4]);
+    guest.set_exit(replacement, 1, KIND_DIRECT, loop[4]);
+    guest.set_exit(loop[3], 1, KIND_DIRECT, missing);
+    guest.set_exit(loop[15], 0, KIND_DIRECT, single);
+    guest.set_exit(single, 1, KIND_DIRECT, loop[0]);
+    guest.current         = single;
+    guest.return_fallback = loop[0];
+    excluded.push_back(missing);
+    excluded.push_back(replacement);
+    insert_all_but(excluded);
+    backend_latency = 4;
+    backend_hold    = 1'b1;
+    power_on();
+    register_write(ADDRESS_CONTROL, 32'h0000_000F);
+    wait_cycles(50);
+    confirms_start = count_confirms;
+    low_seen       = low_confidence_count;
+    backend_hold   = 1'b0;
+    traffic_on     = 1'b1;
+    while (count_confirms < confirms_start + 3 && edge_number < 20000) begin
+      @(negedge clk);
+    end
+    third_confirm = edge_number;
+    if (low_confidence_count == low_seen) begin
+      fail("no low-confidence block redirects_start the link reached the threshold of 3");
+    end
+    wait_cycles(30);
+    low_after = low_confidence_count;
+    measure_window(400);
+    $display("INFO one-block loop: %0.3f blocks a cycle at confidence 3", rate(measure_blocks));
+    if (low_confidence_count != low_after) begin
+      fail("low-confidence blocks after three correct resolutions");
+    end
+    if (measure_redirects != 0) begin
+      fail($sformatf("one-block loop: %0d redirects at confidence 3", measure_redirects));
+    end
+    register_write(ADDRESS_CONTROL, 32'h0000_000E);
+
+    // Leave the one-block loop for the long loop
+    guest.set_policy(single, POLICY_FIXED, 1);
+    wait_cycles(300);
+    guest.set_policy(single, POLICY_FIXED, 0);
+    guest.set_exit(single, 1, KIND_DIRECT, loop[0]);
+    guest.set_exit(loop[15], 0, KIND_DIRECT, loop[0]);
+    run_until_steady(30);
+
+    // Miss, fill, and a fill that replaces the held word before its write-back
+    answer_delay_min = 10;
+    answer_delay_max = 14;
+    for (int delay = 0; delay < 8; delay++) begin
+      fork
+        take_exit_once(loop[3]);
+      join_none
+      while (!answer_seen_edge.exists(missing) && edge_number < 100000) begin
+        @(negedge clk);
+      end
+      wait_cycles(delay);
+      schedule_invalidate(RECORD_INV, missing, 0);
+      schedule_update(replacement);
+      answer_seen_edge.delete(missing);
+      wait_translator_idle(2000);
+      wait_cycles(60);
+      interrupt(replacement);
+      wait_commits(20, 2000);
+      schedule_invalidate(RECORD_INV, replacement, 0);
+      wait_translator_idle(2000);
+      wait_cycles(50);
+    end
+
+    // Two inserts of one address, then an update: one copy with the later contents
+    for (int i = 0; i < 6; i++) begin
+      schedule_insert(loop[7]);
+      schedule_update(loop[7], 1);
+      wait_cycles(rng.range(40, 200));
+      schedule_invalidate(RECORD_INV, loop[7], 0);
+      wait_cycles(rng.range(5, 150));
+    end
+
+    // Invalidates against lookups in flight
+    for (int i = 0; i < 30; i++) begin
+      schedule_invalidate(RECORD_INV, loop[rng.range(0, 15)], 0);
+      wait_cycles(rng.range(1, 60));
+    end
+    schedule_invalidate(RECORD_INV_CTX, 0, 1);
+    wait_cycles(600);
+    schedule_invalidate(RECORD_INV_ALL, 0, 0);
+    wait_cycles(1200);
+    register_read(ADDRESS_STATUS, value);
+  endtask
+
+  // ===========================================================================
+  // Run: shadow map (R4)
+  // ===========================================================================
+  task automatic test_shadow();
+    int dispatcher;
+    int handlers [$];
+    int crowded [$];
+    int group;
+    int crowded_set;
+    int misses_after_warmup [$];
+    int shadow_before;
+
+    dispatcher  = guest.add_block(0, -1, 1, 6);
+    crowded_set = 256 + rng.range(0, 255);
+    for (int i = 0; i < 20; i++) begin
+      if (i < 5) begin
+        handlers.push_back(guest.add_at(guest.address_for(crowded_set, 1, 1), 1, rng.range(2, 60)));
+      end else begin
+        handlers.push_back(guest.add_block(rng.range(0, 1), -1, 1, rng.range(2, 60)));
+      end
+      guest.set_exit(handlers[i], 0, KIND_DIRECT, dispatcher);
+      guest.set_exit(handlers[i], 1, KIND_DIRECT, dispatcher);
+    end
+    group = guest.add_group(handlers, 1'b1);
+    guest.set_indirect(dispatcher, 0, group);
+    guest.set_exit(dispatcher, 1, KIND_DIRECT, handlers[0]);
+    guest.current         = dispatcher;
+    guest.return_fallback = dispatcher;
+    insert_all();
+    backend_latency  = 5;
+    answer_delay_min = 10;
+    answer_delay_max = 20;
+    power_on();
+    traffic_on = 1'b1;
+    wait_cycles(3000);
+    foreach (handlers[i]) begin
+      misses_after_warmup.push_back(miss_count_of(handlers[i]));
+    end
+    wait_cycles(5000);
+    for (int i = 5; i < 20; i++) begin
+      if (miss_count_of(handlers[i]) != misses_after_warmup[i]) begin
+        fail($sformatf("handler %0d missed after warm-up", i));
+      end
+    end
+    if (shadow_redirects_seen == 0) begin
+      fail("no redirect from the shadow map");
+    end
+
+    // Shadow map disabled: every redirect comes from the main table
+    register_write(ADDRESS_CONTROL, 32'h0000_0006);
+    wait_cycles(20);
+    shadow_before = shadow_redirects_seen;
+    wait_cycles(1500);
+    if (shadow_redirects_seen != shadow_before) begin
+      fail("redirect from the shadow map while it is disabled");
+    end
+    register_write(ADDRESS_CONTROL, 32'h0000_000E);
+
+    // Invalidate and update handlers: the shadow map follows the table
+    schedule_invalidate(RECORD_INV, handlers[7], 0);
+    schedule_update(handlers[8]);
+    wait_cycles(2500);
+    // Invalidate all while dispatches hit in the shadow map
+    for (int i = 0; i < 6; i++) begin
+      schedule_invalidate(RECORD_INV_ALL, 0, 0, rng.range(0, 40));
+      wait_cycles(rng.range(300, 700));
+      schedule_invalidate(RECORD_INV_CTX, 0, 1, rng.range(0, 40));
+      wait_cycles(rng.range(300, 700));
+    end
+    wait_cycles(800);
+    $display("INFO shadow redirects %0d, demand redirects %0d, shadow latency %0d..%0d, demand latency %0d..%0d",
+             shadow_redirects_seen, demand_redirects_seen, shadow_latency_min, shadow_latency_max,
+             demand_latency_min, demand_latency_max);
+    if (shadow_latency_max < 0 || demand_latency_max < 0) begin
+      fail("no uncontended shadow or demand redirect was measured");
+    end else if (shadow_latency_min != demand_latency_min - 1) begin
+      fail($sformatf("uncontended shadow-map redirect latency %0d, main-table latency %0d", shadow_latency_min,
+                     demand_latency_min));
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: calls and returns (R3, return-stack overflow)
+  // ===========================================================================
+  task automatic test_calls();
+    int  main [8];
+    int  leaf_entry;
+    int  leaf_exit;
+    int  single;
+    int  recursive;
+    int  recursive_return;
+    int  base;
+
+    main[7] = guest.add_block(1, -1, 1, 9);
+    main[6] = guest.add_caller(main[7], 0, -1);
+    main[5] = guest.add_block(1, -1, 1, 7);
+    main[4] = guest.add_caller(main[5], 0, -1);
+    main[3] = guest.add_block(0, -1, 1, 5);
+    main[2] = guest.add_caller(main[3], 1, -1);
+    main[1] = guest.add_caller(main[2], 0, -1);
+    main[0] = guest.add_caller(main[1], 1, -1);
+    leaf_entry       = guest.add_block(1, -1, 1, 14);
+    leaf_exit        = guest.add_block(0, -1, 1, 6);
+    single           = guest.add_block(1, -1, 1, 3);
+    recursive_return = guest.add_block(0, -1, 1, 4);
+    recursive        = guest.add_caller(recursive_return, 1, -1);
+    base             = guest.add_block(0, -1, 1, 8);
+
+    guest.set_call(main[0], 0, leaf_entry, main[1]);
+    guest.set_call(main[1], 0, leaf_entry, main[2]);
+    guest.set_call(main[2], 0, single, main[3]);
+    guest.set_exit(main[3], 0, KIND_DIRECT, main[4]);
+    guest.set_call(main[4], 0, leaf_entry, main[5]);
+    guest.set_exit(main[5], 0, KIND_DIRECT, main[6]);
+    guest.set_exit(main[6], 0, KIND_DIRECT, main[7]);
+    guest.set_call(main[6], 1, recursive, main[7]);
+    guest.set_exit(main[7], 0, KIND_DIRECT, main[0]);
+    guest.set_exit(leaf_entry, 0, KIND_DIRECT, leaf_exit);
+    guest.set_exit(leaf_entry, 1, KIND_DIRECT, leaf_exit);
+    guest.set_exit(leaf_exit, 0, KIND_RETURN, 0);
+    guest.set_exit(leaf_exit, 1, KIND_RETURN, 0);
+    guest.set_exit(single, 0, KIND_RETURN, 0);
+    guest.set_exit(single, 1, KIND_RETURN, 0);
+    guest.set_call(recursive, 0, recursive, recursive_return);
+    guest.set_exit(recursive, 1, KIND_DIRECT, base);
+    guest.set_policy(recursive, POLICY_DEPTH, 16);
+    guest.set_exit(base, 0, KIND_RETURN, 0);
+    guest.set_exit(base, 1, KIND_RETURN, 0);
+    guest.set_exit(recursive_return, 0, KIND_RETURN, 0);
+    guest.set_exit(recursive_return, 1, KIND_RETURN, 0);
+    for (int i = 0; i < 8; i++) begin
+      if (guest.kind1[main[i]] != KIND_CALL) begin
+        guest.set_exit(main[i], 1, KIND_DIRECT, main[(i + 1) % 8]);
+      end
+    end
+    guest.current         = main[0];
+    guest.return_fallback = main[0];
+    insert_all();
+    backend_latency = 6;
+    power_on();
+    traffic_on = 1'b1;
+
+    // Calls and returns with a two-block leaf: no redirect once trained
+    wait_cycles(3000);
+    measure_window(3000);
+    $display("INFO calls: %0.3f blocks a cycle, %0d redirects, return-stack blocks %0d",
+             rate(measure_blocks), measure_redirects, source_count[SOURCE_STACK]);
+    if (measure_redirects != 0) begin
+      fail($sformatf("%0d redirects in the trained call and return loop", measure_redirects));
+    end
+    if (source_count[SOURCE_STACK] == 0) begin
+      fail("no block from the return stack");
+    end
+
+    // Recursion 16 deep overflows the 12-entry stack
+    guest.set_policy(main[6], POLICY_FIXED, 1);
+    wait_cycles(5000);
+    guest.set_policy(main[6], POLICY_FIXED, 0);
+    wait_cycles(1500);
+    measure_window(1500);
+    $display("INFO after overflow: %0.3f blocks a cycle, %0d redirects", rate(measure_blocks), measure_redirects);
+    if (measure_redirects != 0) begin
+      fail($sformatf("%0d redirects after the recursion ended", measure_redirects));
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: fetch and back-end stalls (R12)
+  // ===========================================================================
+  task automatic test_stalls();
+    int loop [$];
+    int redirects_start;
+
+    build_loop(32, loop);
+    guest.current         = loop[0];
+    guest.return_fallback = loop[0];
+    insert_all();
+    backend_latency = 6;
+    power_on();
+    traffic_on = 1'b1;
+    run_until_steady(30);
+    wait_cycles(200);
+    redirects_start = count_redirect_blocks;
+
+    // Random fetch_ready, then stalls longer than the fetch queue
+    fetch_ready_percent = 50;
+    wait_cycles(1500);
+    fetch_ready_percent = 100;
+    for (int i = 0; i < 8; i++) begin
+      fetch_stall_left = 4 + i * 12;
+      wait_cycles(fetch_stall_left + 60 + rng.range(0, 7));
+    end
+
+    // Back end stops: 32 blocks outstanding pause the chain
+    for (int i = 0; i < 4; i++) begin
+      backend_hold = 1'b1;
+      wait_cycles(100 + i * 37);
+      backend_hold = 1'b0;
+      wait_cycles(150);
+    end
+    resolution_gap_percent = 40;
+    fetch_ready_percent    = 70;
+    wait_cycles(1500);
+    resolution_gap_percent = 0;
+    fetch_ready_percent    = 100;
+    wait_cycles(200);
+    if (count_redirect_blocks != redirects_start) begin
+      fail($sformatf("%0d redirects caused by stalls", count_redirect_blocks - redirects_start));
+    end
+    measure_window(1500);
+    $display("INFO after stalls: %0.3f chained blocks a cycle", rate(measure_chain));
+  endtask
+
+  // ===========================================================================
+  // Run: core reset alone (R5, R6, R10, each reset in mid-traffic)
+  // ===========================================================================
+  task automatic wait_busy_link(int limit);
+    int waited;
+    waited = 0;
+    while (!(open_misses.size() > 0 && in_flight > 0) && waited < limit) begin
+      if (own_queue.size() < 2) begin
+        schedule_insert(rng.range(0, guest.block_count - 1));
+      end
+      if (waited % 50 == 0) begin
+        schedule_invalidate(RECORD_INV, guest.at(committed_position + rng.range(2, 8)).block, 0);
+      end
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail("no miss and fill in flight to reset against");
+    end
+  endtask
+
+  task automatic test_core_reset();
+    int     ring [$];
+    int     handlers [$];
+    int     victim;
+    longint commits_before;
+    int     waited;
+
+    build_random_program(24, ring, handlers);
+    for (int i = 0; i < guest.block_count; i++) begin
+      if (rng.chance(50)) begin
+        schedule_insert(i);
+      end
+    end
+    backend_latency  = 5;
+    answer_delay_min = 10;
+    answer_delay_max = 50;
+    power_on();
+    traffic_on = 1'b1;
+    wait_cycles(1500);
+
+    // Mid-traffic resets with a miss and credits in flight, translator released 0 to 5 cycles early
+    for (int lead = 0; lead <= 5; lead++) begin
+      wait_busy_link(4000);
+      stale_after_reset = (lead % 2 == 1) ? 3 : 0;
+      rst_n = 1'b0;
+      translator_reset();
+      register_post(1'b0, ADDRESS_STATUS, 0);
+      wait_cycles(3 + lead);
+      core_release(lead);
+      if (lead % 3 == 0) begin
+        schedule_insert(guest.at(committed_position).block);
+      end
+      commits_before = commits;
+      wait_cycles(900);
+      if (commits == commits_before) begin
+        fail("no progress after a core reset");
+      end
+    end
+    stale_after_reset = 0;
+
+    // Invalidate waiting in the fill buffer when the core is reset: lost, yet the entry must be gone
+    victim = ring[3];
+    schedule_insert(victim);
+    wait_translator_idle(3000);
+    wait_cycles(100);
+    for (int i = 0; i < 3; i++) begin
+      schedule_insert(ring[(4 + i) % ring.size()]);
+    end
+    schedule_invalidate(RECORD_INV, victim, 0);
+    waited = 0;
+    while (!(fill_valid && fill_current.op == RECORD_INV) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    @(negedge clk);
+    guest.jump(committed_position, victim);
+    core_reset(2, 0);
+    commits_before = commits;
+    wait_cycles(1200);
+    if (commits == commits_before) begin
+      fail("no progress after the reset with a lost invalidate");
+    end
+
+    // Register reset alone in mid-traffic, then a request in its first cycle
+    commits_before = commits;
+    reg_rst_n = 1'b0;
+    wait_cycles(400);
+    if (commits == commits_before) begin
+      fail("core stopped while the register port was in reset");
+    end
+    register_post(1'b0, ADDRESS_ID, 0);
+    reg_rst_n = 1'b1;
+    register_wait_idle();
+    wait_cycles(500);
+  endtask
+
+  // ===========================================================================
+  // Run: register port (map, RW1C, either reset alone, R10)
+  // ===========================================================================
+  task automatic test_reg_port();
+    int          loop [$];
+    logic [31:0] value;
+    logic [111:0] register_vectors [33];
+    longint      commits_before;
+    int          waited;
+
+    build_loop(16, loop);
+    guest.current         = loop[0];
+    guest.return_fallback = loop[0];
+    insert_all();
+    backend_latency = 5;
+    power_on();
+
+    // Reset values, unmapped and unaligned addresses, writable bits (vector file)
+    $readmemh("tests/cases/register_map.hex", register_vectors);
+    foreach (register_vectors[i]) begin
+      if (register_vectors[i][111:108] != 0) begin
+        register_write(register_vectors[i][107:96], register_vectors[i][95:64]);
+      end else if (register_vectors[i][107:96] !== 12'hxxx) begin
+        register_read(register_vectors[i][107:96], value);
+        if ((value & register_vectors[i][31:0]) != register_vectors[i][63:32]) begin
+          fail($sformatf("vector %0d: %h reads %h, expected %h under mask %h", i, register_vectors[i][107:96],
+                         value, register_vectors[i][63:32], register_vectors[i][31:0]));
+        end
+      end
+    end
+    register_check_all();
+
+    // Traffic in the new region, then a region change in mid-traffic
+    traffic_on = 1'b1;
+    wait_cycles(1500);
+    register_write(ADDRESS_REGION, 32'h0000_05A5);
+    wait_cycles(500);
+    register_check_all();
+
+    // FILL_OVERRUN: a record sent with no credit held, then RW1C
+    schedule_invalidate(RECORD_INV_ALL, 0, 0);
+    for (int i = 0; i < 3; i++) begin
+      schedule_insert(loop[i]);
+    end
+    waited = 0;
+    while (credits != 0 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    overrun_request = 1'b1;
+    wait_cycles(40);
+    register_read(ADDRESS_STATUS, value);
+    if (value[0] != 1'b1) begin
+      fail("STATUS.FILL_OVERRUN not set by a record sent without credit");
+    end
+    register_write(ADDRESS_STATUS, 32'h0000_0000);
+    register_read(ADDRESS_STATUS, value);
+    register_write(ADDRESS_STATUS, 32'h0000_0001);
+    register_read(ADDRESS_STATUS, value);
+    wait_translator_idle(3000);
+    wait_cycles(1500);
+
+    // Register reset alone in mid-traffic, a request in its first cycle after
+    register_write(ADDRESS_CONTROL, 32'h0000_000A);
+    commits_before = commits;
+    reg_rst_n = 1'b0;
+    wait_cycles(50);
+    if (commits == commits_before) begin
+      fail("core stopped while the register port was in reset");
+    end
+    register_post(1'b0, ADDRESS_CONTROL, 0);
+    register_post(1'b0, ADDRESS_REGION, 0);
+    reg_rst_n = 1'b1;
+    register_wait_idle();
+
+    // Core reset at every cycle between reg_ack rising and reg_req falling
+    for (int delay = 0; delay < 16; delay++) begin
+      register_write(ADDRESS_CONTROL, 32'h0000_0005);
+      register_post(1'b0, ADDRESS_CONTROL, 0, 3);
+      waited = 0;
+      while (register_phase != 2 && waited < 5000) begin
+        @(negedge clk);
+        waited++;
+      end
+      wait_cycles(delay);
+      core_reset(2, delay % 3);
+      register_wait_idle();
+      wait_cycles(350);
+    end
+
+    // A write acknowledged before the reset is undone by it
+    register_write(ADDRESS_REGION, 32'h0000_0077);
+    register_post(1'b1, ADDRESS_REGION, 32'h0000_0033, 3);
+    waited = 0;
+    while (register_phase != 2 && waited < 5000) begin
+      @(negedge clk);
+      waited++;
+    end
+    core_reset(2, 0);
+    register_wait_idle();
+    register_read(ADDRESS_REGION, value);
+
+    // Requests raised during a core reset wait for its end
+    rst_n = 1'b0;
+    translator_reset();
+    wait_cycles(4);
+    register_post(1'b0, ADDRESS_ID, 0);
+    register_post(1'b1, ADDRESS_CONTROL, 32'h0000_0009);
+    wait_cycles(30);
+    core_release(0);
+    register_wait_idle();
+    register_read(ADDRESS_CONTROL, value);
+    if (value != 32'h9) begin
+      fail($sformatf("CONTROL written during a core reset reads %h", value));
+    end
+    wait_cycles(800);
+  endtask
+
+  // ===========================================================================
+  // Run: six cases of the second plan review
+  // ===========================================================================
+  // Blocks of the case program, named in the case files
+  int case_loop [$];
+  int case_absent [$];
+  int case_fillers [$];
+  int case_handler;
+  int case_changed;
+  int case_twin;
+  int case_stray;
+  int case_self;
+
+  task automatic build_case_program();
+    int excluded [$];
+    int indirect_targets [$];
+    int set;
+    int group;
+
+    build_loop(24, case_loop);
+    for (int i = 0; i < 14; i++) begin
+      case_absent.push_back(guest.add_block(i % 2, -1, 1, rng.range(2, 40)));
+      guest.set_exit(case_absent[i], 0, KIND_DIRECT, case_loop[6]);
+      guest.set_exit(case_absent[i], 1, KIND_DIRECT, case_loop[6]);
+      excluded.push_back(case_absent[i]);
+    end
+    case_handler = guest.add_block(1, -1, 1, 13);
+    guest.set_exit(case_handler, 0, KIND_DIRECT, case_loop[0]);
+    guest.set_exit(case_handler, 1, KIND_DIRECT, case_loop[0]);
+    case_self = guest.add_block(0, -1, 1, 21);
+    guest.set_exit(case_self, 0, KIND_DIRECT, case_self);
+    guest.set_exit(case_self, 1, KIND_DIRECT, case_loop[0]);
+
+    // Block whose indirect exit alternates, in a set filled to four ways
+    case_changed = case_loop[14];
+    indirect_targets.push_back(case_loop[15]);
+    indirect_targets.push_back(case_loop[16]);
+    group = guest.add_group(indirect_targets, 1'b0);
+    guest.set_indirect(case_changed, 0, group);
+    set = guest.fold_index(guest.address[case_changed], 1);
+    for (int i = 0; i < 3; i++) begin
+      case_fillers.push_back(guest.add_at(guest.address_for(set, 0, 1), 1, 5));
+      guest.set_exit(case_fillers[i], 0, KIND_DIRECT, case_loop[0]);
+    end
+    case_twin = guest.add_at(guest.address_for(set, 0, 1), 1, 17);
+    guest.set_exit(case_twin, 0, KIND_DIRECT, case_loop[16]);
+    guest.set_exit(case_twin, 1, KIND_DIRECT, case_loop[16]);
+    case_stray = guest.add_at(guest.address_for((set + 77) % 256 + (set / 256) * 256, 0, 1), 1, 3);
+    guest.set_exit(case_stray, 0, KIND_DIRECT, case_loop[0]);
+    excluded.push_back(case_twin);
+    guest.current         = case_loop[0];
+    guest.return_fallback = case_loop[0];
+    insert_all_but(excluded);
+  endtask
+
+  task automatic test_cases();
+    int  loop [$];
+    int  absent [$];
+    int  handler;
+    int  changed;
+    int  twin;
+    int  stray;
+    bit  found;
+    longint commits_before;
+
+    build_case_program();
+    loop    = case_loop;
+    absent  = case_absent;
+    handler = case_handler;
+    changed = case_changed;
+    twin    = case_twin;
+    stray   = case_stray;
+    backend_latency = 6;
+    power_on();
+    traffic_on = 1'b1;
+    run_until_steady(12);
+    wait_cycles(500);
+
+    // Case 1: a miss from the abandoned path must not redirect once the first fill has
+    answer_delay_min = 40;
+    answer_delay_max = 40;
+    guest.set_exit(loop[5], 1, KIND_DIRECT, absent[0]);
+    wrong_targets.delete();
+    wrong_targets.push_back(absent[1]);
+    fork
+      take_exit_once(loop[5]);
+    join_none
+    wait_miss_for(absent[0], 3000, found);
+    answer_delay_min = 200;
+    answer_delay_max = 200;
+    wait_cycles(500);
+    if (!miss_count_for.exists(guest.address[absent[1]])) begin
+      fail("case 1: the wrong-path miss was not requested");
+    end
+    if (redirect_count_to(absent[1]) != 0) begin
+      fail("case 1: fill of a miss from the abandoned path redirected fetch");
+    end
+
+    // Case 1 with a restart while the miss is outstanding, and case 5's second half
+    answers_held = 1'b1;
+    guest.set_exit(loop[5], 1, KIND_DIRECT, absent[2]);
+    fork
+      take_exit_once(loop[5]);
+    join_none
+    wait_miss_for(absent[2], 3000, found);
+    wait_cycles(3);
+    interrupt(handler);
+    wait_cycles(200);
+    answers_held = 1'b0;
+    wait_cycles(400);
+    if (redirect_count_to(absent[2]) != 0) begin
+      fail("case 1: a miss made insert-only by a restart redirected fetch");
+    end
+    answer_delay_min = 10;
+    answer_delay_max = 20;
+    wait_cycles(500);
+
+    // Case 2: the predicted entry is invalidated and refilled in the same way before the resolution
+    for (int variant = 0; variant < 2; variant++) begin
+      hold_before_block = loop[8];
+      while (!backend_hold) begin
+        @(negedge clk);
+      end
+      wait_cycles(20);
+      if (fetch_queue.size() < 2 || fetch_queue[1].block != loop[9]) begin
+        fail("case 2: the predicted block was not fetched before the records");
+      end
+      schedule_invalidate(RECORD_INV, loop[9], 0);
+      if (variant == 0) begin
+        schedule_update(loop[9]);
+      end else begin
+        schedule_insert(stray);
+        guest.set_exit(loop[8], 0, KIND_DIRECT, stray);
+      end
+      wait_translator_idle(2000);
+      wait_cycles(5);
+      backend_hold = 1'b0;
+      commits_before = commits;
+      wait_cycles(200);
+      guest.set_exit(loop[8], 0, KIND_DIRECT, loop[9]);
+      if (commits == commits_before) begin
+        fail("case 2: no progress");
+      end
+      wait_cycles(500);
+    end
+
+    // Case 3: two records for the bank while a write-back of the held word waits
+    for (int delay = 0; delay < 10; delay++) begin
+      wait_resolution_of(changed, 3000, found);
+      wait_cycles(delay);
+      schedule_insert(stray);
+      schedule_invalidate(RECORD_INV, changed, 0);
+      schedule_update(twin);
+      wait_translator_idle(2000);
+      wait_cycles(40);
+      interrupt(twin);
+      wait_commits(30, 3000);
+      schedule_invalidate(RECORD_INV, twin, 0);
+      schedule_insert(changed);
+      wait_translator_idle(2000);
+      wait_cycles(100);
+    end
+
+    // Case 4: a block after a miss is never confirmed; the back end commits only on res_confirm
+    guest.set_exit(loop[5], 1, KIND_DIRECT, absent[3]);
+    take_exit_once(loop[5]);
+    wait_cycles(300);
+
+    // Case 5: a restart one to three cycles behind a mispredicting resolution
+    for (int delay = 1; delay <= 3; delay++) begin
+      guest.set_exit(loop[12], 1, KIND_DIRECT, loop[2]);
+      restart_target      = handler;
+      restart_delay       = delay;
+      restart_after_block = loop[12];
+      restart_gap_block   = loop[12];
+      restart_gap         = -1;
+      guest.set_policy(loop[12], POLICY_FIXED, 1);
+      wait_cycles(400);
+      $display("INFO case 5: restart %0d cycles behind the mispredicting resolution", restart_gap);
+      if (restart_gap < 1 || restart_gap > delay + 1) begin
+        fail($sformatf("case 5: restart sent %0d cycles behind, wanted %0d", restart_gap, delay));
+      end
+      guest.set_policy(loop[12], POLICY_FIXED, 0);
+      if (redirect_count_to(handler) < delay) begin
+        fail($sformatf("case 5: restart %0d cycles behind a mispredict was lost", delay));
+      end
+      wait_cycles(500);
+    end
+
+    // Case 6: an invalidate lost in the fill buffer at a core reset
+    schedule_insert(loop[20]);
+    wait_translator_idle(2000);
+    for (int i = 0; i < 3; i++) begin
+      schedule_insert(loop[i * 2 % 24]);
+    end
+    schedule_invalidate(RECORD_INV, loop[20], 0);
+    while (!(fill_valid && fill_current.op == RECORD_INV)) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    guest.jump(committed_position, loop[20]);
+    core_reset(2, 0);
+    commits_before = commits;
+    wait_cycles(1200);
+    if (commits == commits_before) begin
+      fail("case 6: no progress after the reset");
+    end
+    if (!miss_count_for.exists(guest.address[loop[20]])) begin
+      fail("case 6: the restart target invalidated before the reset did not miss");
+    end
+
+    // Counterexamples of the protocol and bank-pipeline models
+    wait_cycles(500);
+    run_case_file("tests/cases/model_cases.txt");
+  endtask
+
+  // ===========================================================================
+  // Case files: one step a line, blocks named by their role in the case program
+  // ===========================================================================
+  int     case_redirects [MAX_BLOCKS];
+  int     case_misses [MAX_BLOCKS];
+  longint case_commits;
+  longint case_start_edge;
+  logic [31:0] register_value;
+  string  case_name;
+
+  function automatic int case_block(string token);
+    int number;
+    number = 0;
+    if (token.len() > 1) begin
+      void'($sscanf(token.substr(1, token.len() - 1), "%d", number));
+    end
+    case (token[0])
+      "L":     return case_loop[number];
+      "A":     return case_absent[number];
+      "F":     return case_fillers[number];
+      "H":     return case_handler;
+      "C":     return case_changed;
+      "T":     return case_twin;
+      "S":     return case_stray;
+      "O":     return case_self;
+      default: begin
+        void'($sscanf(token, "%d", number));
+        return number;
+      end
+    endcase
+  endfunction
+
+  task automatic case_step(string verb, string first, string second, string third, int line);
+    int  block;
+    int  value;
+    int  other;
+    int  waited;
+    bit  found;
+    block = case_block(first);
+    value = case_block(second);
+    other = case_block(third);
+    case (verb)
+      "case": begin
+        case_name       = first;
+        case_commits    = commits;
+        case_start_edge = edge_number;
+        for (int i = 0; i < guest.block_count; i++) begin
+          case_redirects[i] = redirect_count_to(i);
+          case_misses[i]    = miss_count_of(i);
+        end
+        $display("INFO case %s at edge %0d", case_name, edge_number);
+      end
+      "wait":           wait_cycles(block);
+      "steady":         wait_cycles(400);
+      "exit1":          guest.set_exit(block, 1, KIND_DIRECT, value);
+      "exit0":          guest.set_exit(block, 0, KIND_DIRECT, value);
+      "policy":         guest.set_policy(block, value, other);
+      "take": begin
+        fork
+          take_exit_once(block);
+        join_none
+      end
+      "run": begin
+        wait_resolution_of(block, 3000, found);
+        if (!found) fail($sformatf("case %s line %0d: %s not run", case_name, line, first));
+      end
+      "wrong":          wrong_targets.push_back(block);
+      "delay": begin
+        answer_delay_min = block;
+        answer_delay_max = value;
+      end
+      "hold_answers":   answers_held = (block != 0);
+      "insert":         schedule_insert(block);
+      "update":         schedule_update(block);
+      "invalidate":     schedule_invalidate(RECORD_INV, block, 0);
+      "invalidate_all": schedule_invalidate(RECORD_INV_ALL, 0, 0);
+      "idle":           wait_translator_idle(4000);
+      "wait_miss": begin
+        wait_miss_for(block, 3000, found);
+        if (miss_count_of(block) == case_misses[block]) begin
+          fail($sformatf("case %s line %0d: no miss request for %s", case_name, line, first));
+        end
+      end
+      "wait_answer": begin
+        waited = 0;
+        while (!(answer_seen_edge.exists(block) && answer_seen_edge[block] > case_start_edge) && waited < 4000) begin
+          @(negedge clk);
+          waited++;
+        end
+      end
+      "wait_offer": begin
+        waited = 0;
+        while (!(fetch_offer.block == block && fetch_offer.offer_edge == edge_number) && waited < 4000) begin
+          @(negedge clk);
+          waited++;
+        end
+      end
+      "hold_before": begin
+        hold_before_block = block;
+        waited = 0;
+        while (!backend_hold && waited < 4000) begin
+          @(negedge clk);
+          waited++;
+        end
+      end
+      "release":        backend_hold = 1'b0;
+      "pause_after": begin
+        pause_after_block = block;
+        pause_cycles      = value;
+      end
+      "restart":        interrupt(block);
+      "restart_after": begin
+        restart_target      = value;
+        restart_delay       = other;
+        restart_gap_block   = block;
+        restart_after_block = block;
+      end
+      "core_reset":     core_reset(block, value);
+      "jump":           guest.jump(committed_position, block);
+      "stale_after_reset": stale_after_reset = block;
+      "stale":          stale_per_redirect = block;
+      "wait_sent": begin
+        waited = 0;
+        while (!(fill_valid && fill_current.block == block) && waited < 4000) begin
+          @(negedge clk);
+          waited++;
+        end
+      end
+      "read": begin
+        register_read(block[11:0], register_value);
+      end
+      "expect_redirects": begin
+        if (redirect_count_to(block) - case_redirects[block] != value) begin
+          fail($sformatf("case %s line %0d: %0d redirects to %s, expected %0d", case_name, line,
+                         redirect_count_to(block) - case_redirects[block], first, value));
+        end
+      end
+      "expect_misses": begin
+        if (miss_count_of(block) - case_misses[block] != value) begin
+          fail($sformatf("case %s line %0d: %0d miss requests for %s, expected %0d", case_name, line,
+                         miss_count_of(block) - case_misses[block], first, value));
+        end
+      end
+      "expect_no_answer": begin
+        if (answer_seen_edge.exists(block) && answer_seen_edge[block] > case_start_edge) begin
+          fail($sformatf("case %s line %0d: the fill for %s came too early for the case", case_name, line, first));
+        end
+      end
+      "expect_progress": begin
+        if (commits == case_commits) begin
+          fail($sformatf("case %s line %0d: no commit", case_name, line));
+        end
+      end
+      default: fail($sformatf("case file line %0d: unknown step %s", line, verb));
+    endcase
+  endtask
+
+  task automatic run_case_file(string path);
+    int    file;
+    int    line;
+    int    count;
+    string text;
+    string verb;
+    string first;
+    string second;
+    string third;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    line = 0;
+    while (!$feof(file)) begin
+      text = "";
+      void'($fgets(text, file));
+      line++;
+      verb   = "";
+      first  = "";
+      second = "";
+      third  = "";
+      count  = $sscanf(text, "%s %s %s %s", verb, first, second, third);
+      if (verb.len() > 0 && verb[0] != "#") begin
+        case_step(verb, first, second, third, line);
+      end
+    end
+    $fclose(file);
+  endtask
+
+  // ===========================================================================
+  // Run selection
+  // ===========================================================================
+  initial begin
+    rst_n             = 1'b0;
+    reg_rst_n         = 1'b0;
+    reg_req           = 1'b0;
+    reg_write         = 1'b0;
+    reg_addr          = 12'd0;
+    reg_wdata         = 32'd0;
+    scan_en           = 1'b0;
+    scan_in           = 16'd0;
+    res_valid         = 1'b0;
+    res_target        = 64'd0;
+    res_context       = 8'd0;
+    res_seq           = 8'd0;
+    res_exit          = 1'b0;
+    res_kind          = 2'd0;
+    res_restart       = 1'b0;
+    res_return_offset = 12'd0;
+    fetch_ready       = 1'b0;
+    miss_ready        = 1'b0;
+    fill_valid        = 1'b0;
+    fill_guest        = 64'd0;
+    fill_context      = 8'd0;
+    fill_host         = 32'd0;
+    fill_length       = 8'd0;
+    fill_kinds        = 4'd0;
+    fill_link0        = 14'd0;
+    fill_link1        = 14'd0;
+    fill_return_link  = 12'd0;
+    fill_tag          = 8'd0;
+    fill_op           = 2'd0;
+    fill_reserved     = 26'd0;
+    resolution_offer  = '{seq: 0, target: 0, context_value: 0, exit_taken: 0, kind: 0, restart: 1'b0,
+                          return_offset: 0, block: -1, position: -1, measure: 1'b0, transfer_edge: 0,
+                          dropped: 1'b0, live: 1'b0, confirmed: 1'b0};
+    drive_fetch_ready = 1'b0;
+    drive_miss_ready  = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    rng     = new(seed);
+    guest = new(seed);
+    translations   = new(guest);
+    log_value(control_edges, control_values, 0, 'hE);
+    log_value(region_edges, region_values, 0, 0);
+    log_value(overrun_edges, overrun_values, 0, 0);
+    log_value(started_edges, started_values, 0, 0);
+    log_value(busy_edges, busy_values, 0, -1);
+    bench_enabled = 1'b1;
+    $display("INFO test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload":   test_workload();
+      "random":     test_random();
+      "epochs":     test_epochs();
+      "miss":       test_miss();
+      "fills":      test_fills();
+      "shadow":     test_shadow();
+      "calls":      test_calls();
+      "stalls":     test_stalls();
+      "core_reset": test_core_reset();
+      "reg_port":   test_reg_port();
+      "cases":      test_cases();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+  // Absolute limit and error limit
+  always @(negedge clk) begin
+    if (edge_number > edge_limit || error_count > 25) begin
+      if (edge_number > edge_limit) begin
+        fail("run exceeded its cycle limit");
+      end
+      $display("BENCH FAIL: %0d errors", error_count);
+      $finish;
+    end
+  end
