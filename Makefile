@@ -5,6 +5,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
 
 BUILD          := build
 STAMPS         := $(BUILD)/stamps
@@ -53,7 +54,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/tcf.v
 
 export RTL_FILES FUNC_SDC SHIFT_SDC DONT_USE SYNTH_NETLIST SHADOW_ENTRIES
 
-CLEAN_DIRS := $(STAMPS) $(CELLLIST_DIR) $(SYNTH_DIR) $(BUILD)/audit $(BUILD)/equiv $(BUILD)/equiv-selftest $(BUILD)/bench
+CLEAN_DIRS := $(STAMPS) $(CELLLIST_DIR) $(SYNTH_DIR) $(BUILD)/audit $(BUILD)/equiv $(BUILD)/equiv-selftest \
+              $(BUILD)/bench $(BUILD)/checks $(BUILD)/signoff-test $(BUILD)/signoff-early
 
 # =============================================================================
 # Content stamps
@@ -69,7 +71,8 @@ $(STAMPS)/%.sha: FORCE
 
 FORCE:
 
-.PHONY: all synth celllist timing audit audit-selftest equiv equiv-selftest model bench clean FORCE
+.PHONY: all synth celllist timing audit audit-selftest equiv equiv-selftest model bench test early \
+        print-tools clean FORCE
 
 all: synth audit-selftest audit
 
@@ -79,10 +82,16 @@ all: synth audit-selftest audit
 
 STAMP_FILES_celllist := scripts/cell_list.py $(SLOW_LIBS)
 
-$(DONT_USE) $(REMOVED) $(CELLLIST_DIR)/synth_dont_use.txt &: $(STAMPS)/celllist.sha
+# The script rewrites a list only when its text changes, so that rules that
+# go by the lists' dates rerun only then.
+$(CELLLIST_DIR)/cell_list.log: $(STAMPS)/celllist.sha
 	@test $(words $(SLOW_LIBS)) -eq 15 || { echo "celllist: FAIL, $(words $(SLOW_LIBS)) of 15 Liberty files found under $(LIB_DIR)"; exit 1; }
 	mkdir -p $(CELLLIST_DIR)
-	$(PYTHON) scripts/cell_list.py --out $(CELLLIST_DIR) $(SLOW_LIBS) | tee $(CELLLIST_DIR)/cell_list.log
+	$(PYTHON) scripts/cell_list.py --out $(CELLLIST_DIR) $(SLOW_LIBS) > $@.new
+	mv $@.new $@
+	cat $@
+
+$(DONT_USE) $(REMOVED) $(CELLLIST_DIR)/synth_dont_use.txt: $(CELLLIST_DIR)/cell_list.log ;
 
 celllist: $(DONT_USE)
 
@@ -95,18 +104,24 @@ SYNTH_LEAK_PRICE ?= 0.30
 # Medium effort, whose netlists the equivalence proof settles in about a minute
 SYNTH_EFFORT     ?= medium
 
-STAMP_FILES_synth := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(CELLLIST_DIR)/synth_dont_use.txt \
-                     $(SLOW_LIBS) $(MACRO_LIBS)
+STAMP_FILES_synth := $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(CELLLIST_DIR)/synth_dont_use.txt $(SLOW_LIBS) $(MACRO_LIBS)
 STAMP_WORDS_synth = $(SHADOW_ENTRIES) $(SYNTH_LEAK_PRICE) $(SYNTH_EFFORT) $(SYNTH_VERSION)
 
 $(STAMPS)/synth.sha: $(CELLLIST_DIR)/synth_dont_use.txt
 
-$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+# The netlist is replaced only when its text changes, so that the layout
+# stages, which go by its date, rerun only then.
+$(SYNTH_DIR)/synth.log: $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_TOP=tcf SYNTH_DIR=$(SYNTH_DIR) SYNTH_LIBS="$(SLOW_LIBS)" \
+	SYNTH_TOP=tcf SYNTH_DIR=$(SYNTH_DIR) SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_NETLIST=$(SYNTH_NETLIST).new \
 	SYNTH_DONT_USE=$(CELLLIST_DIR)/synth_dont_use.txt SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	$(SYNTH) $(SYNTH_FLAGS) $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(SYNTH) $(SYNTH_FLAGS) $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $@.new 2>&1 || { cat $@.new; exit 1; }
+	cmp -s $(SYNTH_NETLIST).new $(SYNTH_NETLIST) && rm $(SYNTH_NETLIST).new || mv $(SYNTH_NETLIST).new $(SYNTH_NETLIST)
+	mv $@.new $@
+	grep -E 'FLOW-04[0-6]|Warning|ERROR' $@ || true
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.log ;
 
 synth: $(SYNTH_NETLIST)
 
@@ -147,12 +162,14 @@ audit-selftest: $(REMOVED)
 # =============================================================================
 
 # The last netlist of the flow, as the flow's FLOW_NETLISTS names them. The
-# proof rebuilds no layout: a layout netlist older than the synthesised one
-# no longer stands for the RTL, and fails.
+# proof rebuilds no layout: where any layout netlist is older than the
+# synthesised one, the layout no longer stands for the RTL, and the proof fails.
 EQUIV_NETLIST ?= $(lastword $(SYNTH_NETLIST) $(wildcard $(FLOW_NETLISTS)))
 
 equiv: $(SYNTH_NETLIST)
-	@test ! $(SYNTH_NETLIST) -nt $(EQUIV_NETLIST) || { echo "equiv: FAIL, $(EQUIV_NETLIST) is older than $(SYNTH_NETLIST)"; exit 1; }
+	@for netlist in $(filter-out $(SYNTH_NETLIST),$(EQUIV_NETLIST) $(wildcard $(FLOW_NETLISTS))); do \
+	  test ! $(SYNTH_NETLIST) -nt $$netlist || { echo "equiv: FAIL, $$netlist is older than $(SYNTH_NETLIST)"; exit 1; }; \
+	done
 	EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_TEMPLATE=$(EQUIV_TEMPLATE) STAGES=$(SYNTH_DIR)/stages \
 	  $(EQUIV_SCRIPT) $(BUILD)/equiv
 
@@ -177,19 +194,52 @@ equiv-selftest: $(SYNTH_NETLIST)
 model:
 	model/murphi/run.sh
 
-BENCH_TOP  ?= tcf_tb
-BENCH_SEED ?= 1
+# The runs are the bench's plusargs in design.json, one run a line
+BENCH_TOP ?= tcf_tb
 
 bench:
 	mkdir -p $(BUILD)/bench
-	$(SIM) sim -f tb/bench.f --top $(BENCH_TOP) --seed $(BENCH_SEED) 2>&1 | tee $(BUILD)/bench/bench.log
-	grep -qx 'BENCH PASS' $(BUILD)/bench/bench.log
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BUILD)/bench/runs.txt
+	test -s $(BUILD)/bench/runs.txt
+	@passed=0; failed=0; \
+	while read -r words; do \
+	  log=$(BUILD)/bench/run$$((passed + failed + 1)).log; \
+	  if $(SIM) sim --threads $(THREADS) -f tb/bench.f --top $(BENCH_TOP) $$words > $$log 2>&1 && grep -qx 'BENCH PASS' $$log; then \
+	    passed=$$((passed + 1)); echo "bench: PASS $$words"; \
+	  else \
+	    failed=$$((failed + 1)); echo "bench: FAIL $$words, see $$log"; \
+	  fi; \
+	done < $(BUILD)/bench/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # =============================================================================
-# Layout
+# Layout and own checks
 # =============================================================================
 
 include flow/stages.mk
+include scripts/checks.mk
+
+# =============================================================================
+# Sign-off runs of CI
+# =============================================================================
+
+SIGNOFF     ?= signoff
+TEST_CHECKS ?= lock,design,bench
+EARLY_DEF   ?= $(PNR_DIR)/2_place.def
+
+# The test command: the sign-off checks of the RTL and bench, and the
+# self-tests of the audit and of the floorplan check
+test: audit-selftest floorplan-check-selftest
+	$(SIGNOFF) run signoff/tcf.toml -j $(THREADS) --only $(TEST_CHECKS) --out $(BUILD)/signoff-test
+
+# Constraints and taps of the placed design
+early: $(PNR_PLACE)
+	$(SIGNOFF) run signoff/tcf.toml -j $(THREADS) --early $(EARLY_DEF) --out $(BUILD)/signoff-early
+
+# Executables of the four tools, for a presence check
+print-tools:
+	@echo $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV))
 
 # =============================================================================
 # Clean

@@ -58,11 +58,12 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=random +seed=1",
       "+test=epochs +seed=2",
       "+test=miss +seed=3",
       "+test=fills +seed=4",
@@ -71,7 +72,9 @@
       "+test=stalls +seed=7",
       "+test=core_reset +seed=8",
       "+test=reg_port +seed=9",
-      "+test=review2 +seed=10"
+      "+test=cases +seed=10",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

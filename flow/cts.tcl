@@ -151,21 +151,37 @@ report_clock_skew > $pnr_dir/reports/3_cts_skew.txt
 # Setup and hold repair
 # -----------------------------------------------------------------------------
 # Nets from the bank multiplexers to the macro pins belong to the chain loop:
-# they get no hold cells, so hold delay goes ahead of the multiplexers.
+# they get no hold cells, so hold delay goes ahead of the multiplexers. A net
+# that reaches several macros is a register's broadcast (write data of a whole
+# bank), no multiplexer output, and stays free for buffering.
 set macro_input_nets {}
 foreach entry $macro_clocks {
   set inst [lindex $entry 0]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set macro_loads 0
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        incr macro_loads
+      }
+    }
+    if {$macro_loads == 1} {
       lappend macro_input_nets [$net getName]
     }
   }
 }
 set_dont_touch [get_nets [lsort -unique $macro_input_nets]]
+puts "cts: [llength [lsort -unique $macro_input_nets]] multiplexer-to-macro nets kept free of hold cells"
 
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+
+# The scan_en tree sits under case analysis in both modes, so the repairs
+# above pass it by; sign-off still holds its pins to the slew limit.
+repair_design -case_ports -slew_margin 15
 detailed_placement
 check_placement
 

@@ -16,10 +16,11 @@ proc to_um {value} {
 # Outline
 # -----------------------------------------------------------------------------
 # Utilisation counts standard cells (scan flops at their final size) plus
-# macros over the core. FP_GROWTH reserves room for taps, tree and repair
-# cells until the outline is frozen from a routed pass.
+# macros over the core. FP_GROWTH reserves room for taps, port buffers, tree
+# and repair cells until the outline is frozen from a routed pass: from the
+# scan netlist to the routed design the cell area grew by 13 %.
 set target_utilisation [flow_env FP_UTILISATION 0.66]
-set growth             [flow_env FP_GROWTH      0.08]
+set growth             [flow_env FP_GROWTH      0.13]
 set macro_area         [flow_env FP_MACRO_AREA  18258]
 set left_column        [flow_env FP_LEFT_COLUMN 30.0]
 set die_margin         2.16
@@ -37,15 +38,28 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
 }
 
-# Height on a 2.16 um step keeps rows (0.27 um) and the macros' M4 pins
-# (0.048 um) on the same grid from the core's lower edge.
-set core_step 2.16
+# The core's lower edge, 2.16 um from the die's, lies on both the row grid
+# (0.27 um) and the macros' M4 pin grid (0.048 um). Its height is a whole
+# number of rows.
+set core_step 0.27
 set core_area [expr {($cell_area * (1.0 + $growth) + $macro_area) / $target_utilisation}]
 set core_height [expr {ceil(sqrt($core_area / 2.0) / $core_step) * $core_step}]
+set core_width  [expr {2.0 * $core_height}]
+
+# A frozen outline, or one given for a trial, takes the place of the estimate.
+source [file join [file dirname [info script]] outline.tcl]
+if {$frozen_core_height ne ""} {
+  set core_width  $frozen_core_width
+  set core_height $frozen_core_height
+}
 if {[flow_env FP_CORE_HEIGHT ""] ne ""} {
   set core_height $::env(FP_CORE_HEIGHT)
+  set core_width  [expr {2.0 * $core_height}]
 }
-set core_width [expr {2.0 * $core_height}]
+set rows [expr {$core_height / $core_step}]
+if {abs($rows - round($rows)) > 1e-6 || abs($core_width - 2.0 * $core_height) > 1e-6} {
+  error "floorplan: core $core_width x $core_height um is not 2:1 on whole rows"
+}
 
 set core_lx $die_margin
 set core_ly $die_margin

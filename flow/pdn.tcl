@@ -16,15 +16,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # M6 straps repeat every 5.4 um. Each M8 strap is centred on an M6 strap of
 # its own net (power in the second period, ground in the third, then every
-# 21.6 um), so M7 holds only the via stacks between M6 and M8.
+# 21.6 um), so M7 holds only the via stacks between M6 and M8. A strap's
+# offset places its centre.
 set strap_pitch   5.4
 set m6_width      0.288
 set m6_spacing    0.096
 set m6_offset     0.513
 set mesh_pitch    [expr {4 * $strap_pitch}]
 set mesh_width    1.6
-set m8_first      [expr {$m6_offset + $m6_width / 2.0 + $strap_pitch - $mesh_width / 2.0}]
-set m8_second     [expr {$m6_offset + $m6_width + $m6_spacing + $m6_width / 2.0 + 2 * $strap_pitch - $mesh_width / 2.0}]
+set m8_first      [expr {$m6_offset + $strap_pitch}]
+set m8_second     [expr {$m6_offset + $m6_width + $m6_spacing + 2 * $strap_pitch}]
 set m8_spacing    [expr {$m8_second - $m8_first - $mesh_width}]
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9

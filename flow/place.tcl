@@ -24,8 +24,11 @@ scan_stitch $pnr_dir/scan_chains.txt
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
 # -----------------------------------------------------------------------------
-# Electrical repair and legal placement
+# Port buffers, electrical repair and legal placement
 # -----------------------------------------------------------------------------
+# Sign-off wants a cell between every switching port and the logic behind it.
+buffer_ports
+
 # scan_en reaches every scan flop and clock gate. The functional SDC holds it
 # by case analysis, so repair_design is told to build its buffer tree too.
 estimate_parasitics -placement

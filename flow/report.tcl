@@ -55,7 +55,9 @@ foreach inst [$block getInsts] {
 # Macro pins
 # -----------------------------------------------------------------------------
 # Clock-pin slew of every macro (once the tree is built), and the hold cells
-# that drive a macro input directly, which the chain loop must not have.
+# that drive one macro's address or enable pin alone, as on a multiplexer's
+# output net: the chain loop must have none. Write data broadcast to a bank
+# is no part of the loop.
 set macro_clock_slew 0.0
 set macro_hold_cells 0
 foreach inst [$block getInsts] {
@@ -66,13 +68,20 @@ foreach inst [$block getInsts] {
   set macro_clock_slew [expr {max($macro_clock_slew, $slew)}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+    if {$net eq "NULL" || ![regexp {^(addr_in|ce_in|we_in)} [[$iterm getMTerm] getName]]} {
       continue
     }
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && [string match hold* [[$driver getInst] getName]]} {
-        incr macro_hold_cells
+    set macro_loads 0
+    set hold_driver 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] && [string match hold* [[$pin getInst] getName]]} {
+        set hold_driver 1
+      } elseif {[[[$pin getInst] getMaster] isBlock]} {
+        incr macro_loads
       }
+    }
+    if {$hold_driver && $macro_loads == 1} {
+      incr macro_hold_cells
     }
   }
 }
@@ -96,7 +105,7 @@ puts $summary [format "%-22s %.2f" slvt_pct [expr {100.0 * $slvt / max($cells, 1
 if {[info exists ::clock_tree_built]} {
   puts $summary [format "%-22s %.1f" macro_clock_slew_ps $macro_clock_slew]
 }
-puts $summary [format "%-22s %d" macro_input_hold_cells $macro_hold_cells]
+puts $summary [format "%-22s %d" loop_pin_hold_cells $macro_hold_cells]
 close $summary
 puts [read [open $report_dir/${stage}_summary.txt]]
 

@@ -19,6 +19,7 @@ global_route -congestion_report_file $pnr_dir/reports/4_route_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+repair_design -case_ports -slew_margin 15
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -46,10 +47,16 @@ detailed_route -output_drc $pnr_dir/reports/4_route_drc.rpt
 # -----------------------------------------------------------------------------
 # The global-route estimate misses the routed wires by tens of picoseconds on
 # the longest paths; each round here extracts, repairs, routes again and keeps
-# only rounds that gain.
+# only rounds that gain. Sign-off's own extraction read the worst path 12 ps
+# and some slews 60 ps later than this one, hence the margins.
 repair_routed_timing \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -hold_margin  3
+  -setup_margin 15 \
+  -hold_margin  3 \
+  -design_args  {-slew_margin 15 -cap_margin 10 -case_ports}
+
+# Markers that the last round left, such as a wide clock wire's jog
+finish_route
 
 # -----------------------------------------------------------------------------
 # Results

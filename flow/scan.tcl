@@ -324,8 +324,21 @@ proc scan_reorder {chain_file report_file} {
       $input connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    $scan_out disconnect
-    $scan_out connect $previous
+    # The port keeps its buffer: the new last register drives that buffer.
+    set port_buffer ""
+    foreach iterm [[$scan_out getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set port_buffer [$iterm getInst]
+      }
+    }
+    if {$port_buffer ne ""} {
+      set input [$port_buffer findITerm A]
+      $input disconnect
+      $input connect $previous
+    } else {
+      $scan_out disconnect
+      $scan_out connect $previous
+    }
 
     puts $report "chain $index clock $clock_name length [llength $order] inversions [llength $order]"
     foreach inst $order {

@@ -34,7 +34,7 @@ cts: $(PNR_CTS)
 route: $(PNR_ROUTE) $(PNR_FINAL) $(PNR_GDS)
 gds: $(PNR_GDS)
 
-$(PNR_FLOOR): flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(PNR_COMMON)
+$(PNR_FLOOR): flow/floorplan.tcl flow/outline.tcl flow/pdn.tcl flow/scan.tcl $(PNR_COMMON)
 	mkdir -p $(PNR_DIR)
 	$(PNR) flow/floorplan.tcl > $(PNR_DIR)/1_floorplan.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/1_floorplan.log; exit 1; }

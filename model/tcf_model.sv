@@ -495,7 +495,8 @@ package tcf_model;
       end
     endfunction
 
-    // Every record sent so far is complete once no credit is outstanding
+    // Credits may come back in any order, so a record is known to be complete
+    // only once no credit is outstanding
     function void all_complete(longint edge_now);
       foreach (open_versions[i]) begin
         if (version_reset_gen[open_versions[i]] == reset_gen) begin

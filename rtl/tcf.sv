@@ -5,7 +5,7 @@
 module tcf
   import tcf_pkg::*;
 #(
-  parameter int SHADOW_ENTRIES = 64
+  parameter int SHADOW_ENTRIES = 80
 ) (
   // Clocks and resets
   input  logic        clk,
@@ -138,20 +138,20 @@ module tcf
   logic [31:0] regs_read_data;
 
   tcf_reg_port u_reg_port (
-    .reg_clk      (reg_clk),
-    .reg_reset    (reg_reset),
-    .reg_req      (reg_req),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_ack      (reg_ack),
-    .reg_rdata    (reg_rdata),
-    .request      (regs_request),
-    .write        (regs_write),
-    .address      (regs_address),
-    .write_data   (regs_write_data),
-    .acknowledge  (regs_acknowledge),
-    .read_data    (regs_read_data)
+    .reg_clk     (reg_clk),
+    .reg_reset   (reg_reset),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .request     (regs_request),
+    .write       (regs_write),
+    .address     (regs_address),
+    .write_data  (regs_write_data),
+    .acknowledge (regs_acknowledge),
+    .read_data   (regs_read_data)
   );
 
   tcf_regs u_regs (
@@ -223,6 +223,8 @@ module tcf
   logic [127:0]            fill_data_word;
   logic [7:0]              fill_set;
   logic [1:0]              fill_data_next;
+  logic [1:0]              fill_dir_hold;
+  logic [7:0]              fill_data_select;
   logic [7:0]              clear_row;
   logic [8:0]              replace_read_set;
   logic [1:0]              victim_way;
@@ -271,6 +273,8 @@ module tcf
     .data_word               (fill_data_word),
     .set                     (fill_set),
     .data_next               (fill_data_next),
+    .dir_hold                (fill_dir_hold),
+    .data_select             (fill_data_select),
     .dir_read_data           (dir_read_data),
     .replace_set             (replace_read_set),
     .victim_way              (victim_way),
@@ -325,6 +329,7 @@ module tcf
   logic [7:0]   demand_set;
   logic         demand_grant;
   logic         demand_data_read;
+  logic [1:0]   demand_data_possible;
   logic         demand_data_valid;
   logic [2:0]   demand_data_macro;
   logic [7:0]   demand_data_set;
@@ -335,44 +340,49 @@ module tcf
   logic [7:0]   chain_free;
   logic         chain_active;
   logic         chain_launch;
+  logic         chain_tight;
   pointer_t     chain_launch_pointer;
 
   tcf_bank_arb u_bank_arb (
-    .fill_dir_enable   (fill_dir_enable),
-    .fill_dir_write    (fill_dir_write),
-    .fill_dir_word     (fill_dir_word),
-    .fill_data_enable  (fill_data_enable),
-    .fill_data_write   (fill_data_write),
-    .fill_data_word    (fill_data_word),
-    .fill_set          (fill_set),
-    .fill_data_next    (fill_data_next),
-    .demand_valid      (demand_valid),
-    .demand_bank       (demand_bank),
-    .demand_set        (demand_set),
-    .demand_grant      (demand_grant),
-    .demand_data_read  (demand_data_read),
-    .demand_data_valid (demand_data_valid),
-    .demand_data_macro (demand_data_macro),
-    .demand_data_set   (demand_data_set),
-    .writeback_valid   (writeback_valid),
-    .writeback_pointer (writeback_pointer),
-    .writeback_word    (writeback_word),
-    .writeback_grant   (writeback_grant),
-    .return_valid      (return_valid),
-    .return_bank       (return_bank),
-    .return_set        (return_set),
-    .return_grant      (return_grant),
-    .chain_free        (chain_free),
-    .chain_active      (chain_active),
-    .chain_pointer     (chain_launch_pointer),
-    .dir_chip_enable   (dir_chip_enable),
-    .dir_write_enable  (dir_write_enable),
-    .dir_address       (dir_address),
-    .dir_write_data    (dir_write_data),
-    .data_chip_enable  (data_chip_enable),
-    .data_write_enable (data_write_enable),
-    .data_address      (data_address),
-    .data_write_data   (data_write_data)
+    .fill_dir_enable      (fill_dir_enable),
+    .fill_dir_write       (fill_dir_write),
+    .fill_dir_word        (fill_dir_word),
+    .fill_data_enable     (fill_data_enable),
+    .fill_data_write      (fill_data_write),
+    .fill_data_word       (fill_data_word),
+    .fill_set             (fill_set),
+    .fill_data_next       (fill_data_next),
+    .fill_dir_hold        (fill_dir_hold),
+    .fill_data_select     (fill_data_select),
+    .demand_valid         (demand_valid),
+    .demand_bank          (demand_bank),
+    .demand_set           (demand_set),
+    .demand_grant         (demand_grant),
+    .demand_data_read     (demand_data_read),
+    .demand_data_possible (demand_data_possible),
+    .demand_data_valid    (demand_data_valid),
+    .demand_data_macro    (demand_data_macro),
+    .demand_data_set      (demand_data_set),
+    .writeback_valid      (writeback_valid),
+    .writeback_pointer    (writeback_pointer),
+    .writeback_word       (writeback_word),
+    .writeback_grant      (writeback_grant),
+    .return_valid         (return_valid),
+    .return_bank          (return_bank),
+    .return_set           (return_set),
+    .return_grant         (return_grant),
+    .chain_free           (chain_free),
+    .chain_tight          (chain_tight),
+    .chain_active         (chain_active),
+    .chain_pointer        (chain_launch_pointer),
+    .dir_chip_enable      (dir_chip_enable),
+    .dir_write_enable     (dir_write_enable),
+    .dir_address          (dir_address),
+    .dir_write_data       (dir_write_data),
+    .data_chip_enable     (data_chip_enable),
+    .data_write_enable    (data_write_enable),
+    .data_address         (data_address),
+    .data_write_data      (data_write_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -635,6 +645,7 @@ module tcf
     .demand_set               (demand_set),
     .demand_grant             (demand_grant),
     .demand_data_read         (demand_data_read),
+    .demand_data_possible     (demand_data_possible),
     .demand_data_valid        (demand_data_valid),
     .demand_data_macro        (demand_data_macro),
     .demand_data_set          (demand_data_set),
@@ -765,6 +776,7 @@ module tcf
     .history_value      (history_value),
     .active             (chain_active),
     .launch             (chain_launch),
+    .tight              (chain_tight),
     .launch_pointer     (chain_launch_pointer),
     .launch_exit_index  (chain_exit_index),
     .launch_exit_tag    (chain_exit_tag),

@@ -14,6 +14,8 @@ module tcf_bank_arb
   input  logic [127:0]       fill_data_word,
   input  logic [7:0]         fill_set,
   input  logic [1:0]         fill_data_next,
+  input  logic [1:0]         fill_dir_hold,
+  input  logic [7:0]         fill_data_select,
 
   // Demand lookup: directories and, when free, the bank's data macros in
   // D1; else the data macro of the hit way in D2
@@ -22,6 +24,7 @@ module tcf_bank_arb
   input  logic [7:0]         demand_set,
   output logic               demand_grant,
   output logic               demand_data_read,
+  input  logic [1:0]         demand_data_possible,
   input  logic               demand_data_valid,
   input  logic [2:0]         demand_data_macro,
   input  logic [7:0]         demand_data_set,
@@ -40,6 +43,7 @@ module tcf_bank_arb
 
   // Chain read, one data macro
   output logic [7:0]         chain_free,
+  input  logic               chain_tight,
   input  logic               chain_active,
   input  pointer_t           chain_pointer,
 
@@ -61,25 +65,24 @@ module tcf_bank_arb
   // ---------------------------------------------------------------------------
   // Directories: fill, then demand lookup, then return-address lookup
   // ---------------------------------------------------------------------------
-  // A demand lookup also needs the data macros of its bank free of a fill
-  // write in the next cycle, when it reads the hit way's data.
   logic [1:0] fill_dir_busy;
   logic [1:0] demand_uses;
   logic [1:0] return_uses;
 
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      fill_dir_busy[bank] = |fill_dir_enable[bank*WAYS +: WAYS];
-    end
-  end
+  // The fill announces its directory use in a register, because a
+  // context walk decides its reads late in the cycle
+  assign fill_dir_busy = fill_dir_hold;
 
   // A lookup also waits while the one before it reads a hit way of the same
   // bank in D2, which it could not read in D1, so such reads do not chain
-  // up and hold the chain out of the bank
-  assign demand_grant = demand_valid
-                     && !fill_dir_busy[demand_bank]
-                     && !fill_data_next[demand_bank]
-                     && !(demand_data_valid && (demand_data_macro[2] == demand_bank));
+  // up and hold the chain out of the bank; not when the chain waits for
+  // prediction entries, which only lookups free
+  logic fallback_on_bank;
+
+  assign fallback_on_bank = demand_data_valid && (demand_data_macro[2] == demand_bank);
+  assign demand_grant     = demand_valid
+                         && !fill_dir_busy[demand_bank]
+                         && !(fallback_on_bank && (!chain_tight || fill_data_next[demand_bank]));
 
   assign return_grant = return_valid
                      && !fill_dir_busy[return_bank]
@@ -113,16 +116,26 @@ module tcf_bank_arb
   // ---------------------------------------------------------------------------
   // The D2 read of a hit way always gets its macro: its lookup was issued
   // only without a fill write on the bank in this cycle, and write-back and
-  // chain give way. The D1 read of all four ways comes last and happens only
-  // when all four macros are free; otherwise the lookup reads its hit way in
-  // D2. So the chain never waits for a lookup in D1, and a lookup never
-  // waits for the chain.
+  // chain give way. A write-back gives way on the whole bank of a lookup
+  // that may read in D2, from registered state, so that its grant is early.
+  // The D1 read of all four ways comes last and happens only when all four
+  // macros are free; otherwise the lookup reads its hit way in D2. So the
+  // chain never waits for a lookup in D1, and a lookup never waits for the
+  // chain.
   logic [MACROS-1:0] demand_data;
   logic [MACROS-1:0] writeback_data;
   logic [MACROS-1:0] chain_data;
   logic [MACROS-1:0] early_free;
+  logic [MACROS-1:0] slot_free;
   logic [2:0]        writeback_macro;
   logic [2:0]        chain_macro;
+
+  // A lookup issued in the cycle before a fill writes data on its bank
+  // reads all four ways in D1, ahead of write-back and chain, because its
+  // D2 read could meet the fill write.
+  logic [1:0] demand_before_fill;
+
+  assign demand_before_fill = fill_data_next & demand_uses;
 
   assign writeback_macro = {writeback_pointer.bank, writeback_pointer.way};
   assign chain_macro     = {chain_pointer.bank, chain_pointer.way};
@@ -133,12 +146,12 @@ module tcf_bank_arb
       writeback_data[macro] = writeback_valid
                            && (writeback_macro == 3'(macro))
                            && !fill_data_enable[macro]
-                           && !demand_data[macro];
-      chain_free[macro]     = !fill_data_enable[macro]
-                           && !demand_data[macro]
-                           && !writeback_data[macro];
+                           && !demand_data_possible[macro/WAYS]
+                           && !demand_before_fill[macro/WAYS];
+      slot_free[macro]      = !fill_data_enable[macro] && !demand_data[macro] && !writeback_data[macro];
+      chain_free[macro]     = slot_free[macro] && !demand_before_fill[macro/WAYS];
       chain_data[macro]     = chain_active && chain_free[macro] && (chain_macro == 3'(macro));
-      early_free[macro]     = chain_free[macro] && demand_uses[macro/WAYS];
+      early_free[macro]     = slot_free[macro] && demand_uses[macro/WAYS];
     end
   end
 
@@ -148,7 +161,7 @@ module tcf_bank_arb
 
   assign chain_same_set   = chain_pointer.set == demand_set;
   assign demand_data_read = demand_grant
-                         && (&(chain_free[demand_bank*WAYS +: WAYS]
+                         && (&(slot_free[demand_bank*WAYS +: WAYS]
                                & (~chain_data[demand_bank*WAYS +: WAYS] | {WAYS{chain_same_set}})));
 
   // The chain pointer arrives late, so its multiplexer is the last gate
@@ -170,7 +183,7 @@ module tcf_bank_arb
       data_chip_enable[macro]  = fill_data_enable[macro] || demand_data[macro] || writeback_data[macro]
                               || chain_data[macro] || early_free[macro];
       data_write_enable[macro] = (fill_data_enable[macro] && fill_data_write) || writeback_data[macro];
-      data_write_data[macro]   = fill_data_enable[macro] ? fill_data_word : writeback_word;
+      data_write_data[macro]   = fill_data_select[macro] ? fill_data_word : writeback_word;
       data_address[macro]      = chain_data[macro] ? chain_pointer.set : other_address[macro];
     end
   end

@@ -44,6 +44,7 @@ module tcf_chain
   // launched
   output logic                        active,
   output logic                        launch,
+  output logic                        tight,
   output pointer_t                    launch_pointer,
   output logic [EXIT_INDEX_BITS-1:0]  launch_exit_index,
   output logic [EXIT_TAG_BITS-1:0]    launch_exit_tag,
@@ -77,7 +78,8 @@ module tcf_chain
   pointer_t                   read_pointer;
   logic                       read_skip;
   logic [1:0]                 read_source;
-  logic                       read_low_confidence;
+  logic                       read_followed;
+  logic [5:0]                 read_weights;
   logic [EXIT_INDEX_BITS-1:0] read_exit_index;
   logic [EXIT_TAG_BITS-1:0]   read_exit_tag;
 
@@ -85,7 +87,8 @@ module tcf_chain
   pointer_t                   pending_pointer;
   logic                       pending_skip;
   logic [1:0]                 pending_source;
-  logic                       pending_low_confidence;
+  logic                       pending_followed;
+  logic [5:0]                 pending_weights;
 
   logic [INDEX_BITS-1:0]      index;
   logic [HISTORY_BITS-1:0]    history;
@@ -136,8 +139,12 @@ module tcf_chain
   assign weight0 = {loop_word.link0.valid, loop_word.link0.confidence};
   assign weight1 = {loop_word.link1.valid, loop_word.link1.confidence};
 
-  assign low0 = !loop_word.link0.valid || (loop_word.link0.confidence < threshold);
-  assign low1 = !loop_word.link1.valid || (loop_word.link1.confidence < threshold);
+  function automatic logic below(input logic [2:0] weight, input logic [1:0] limit);
+    return !weight[2] || (weight[1:0] < limit);
+  endfunction
+
+  assign low0 = below(weight0, threshold);
+  assign low1 = below(weight1, threshold);
 
   assign both_low      = low0 && low1;
   assign table_decides = both_low && exit_table_enable && exit_hit;
@@ -183,7 +190,9 @@ module tcf_chain
   assign enq_length         = block_word.length;
   assign enq_seq            = {epoch, index};
   assign enq_source         = read_source;
-  assign enq_low_confidence = read_low_confidence;
+  // Whether the link followed was below the threshold is judged when the
+  // block is issued, with the threshold of that cycle
+  assign enq_low_confidence = read_followed && below(read_weights[2:0], threshold) && below(read_weights[5:3], threshold);
 
   assign issue_valid        = read_valid && !fetch_stall;
   assign pred_write         = block_live;
@@ -205,7 +214,8 @@ module tcf_chain
   pointer_t                candidate_pointer;
   logic                    candidate_skip;
   logic [1:0]              candidate_source;
-  logic                    candidate_low_confidence;
+  logic                    candidate_followed;
+  logic [5:0]              candidate_weights;
   logic [HISTORY_BITS-1:0] candidate_history;
   logic [INDEX_BITS-1:0]   launch_index;
   logic                    queue_room;
@@ -221,7 +231,8 @@ module tcf_chain
   pointer_t                early_pointer;
   logic                    early_skip;
   logic [1:0]              early_source;
-  logic                    early_low_confidence;
+  logic                    early_followed;
+  logic [5:0]              early_weights;
 
   assign use_data = read_valid && !fetch_stall;
   assign redirect = restart_valid || flush;
@@ -232,13 +243,15 @@ module tcf_chain
       early_pointer        = read_pointer;
       early_skip           = 1'b0;
       early_source         = read_source;
-      early_low_confidence = read_low_confidence;
+      early_followed       = read_followed;
+      early_weights        = read_weights;
     end else begin
       early_valid          = pending_valid;
       early_pointer        = pending_pointer;
       early_skip           = pending_skip;
       early_source         = pending_source;
-      early_low_confidence = pending_low_confidence;
+      early_followed       = pending_followed;
+      early_weights        = pending_weights;
     end
   end
 
@@ -246,10 +259,14 @@ module tcf_chain
   assign candidate_pointer        = use_data ? data_pointer : early_pointer;
   assign candidate_skip           = !use_data && early_skip;
   assign candidate_source         = use_data ? (is_return ? SOURCE_STACK : SOURCE_CHAIN) : early_source;
-  assign candidate_low_confidence = use_data ? (!is_return && both_low) : early_low_confidence;
+  assign candidate_followed       = use_data ? !is_return : early_followed;
+  assign candidate_weights        = use_data ? {weight1, weight0} : early_weights;
   assign candidate_history        = use_data ? history_next : history;
 
   assign launch_index = block_live ? index + INDEX_BITS'(1) : index;
+
+  // The chain waits for prediction entries, which only lookups free
+  assign tight = pred_occupied[index + INDEX_BITS'(1)];
 
   // An entry freed in this cycle takes the block read in the next
   assign queue_room = !pred_occupied[launch_index]
@@ -284,7 +301,8 @@ module tcf_chain
     read_pointer        <= candidate_pointer;
     read_skip           <= candidate_skip;
     read_source         <= candidate_source;
-    read_low_confidence <= candidate_low_confidence;
+    read_followed       <= candidate_followed;
+    read_weights        <= candidate_weights;
     read_exit_index     <= launch_exit_index;
     read_exit_tag       <= launch_exit_tag;
   end
@@ -294,12 +312,14 @@ module tcf_chain
       pending_pointer        <= restart_pointer;
       pending_skip           <= 1'b1;
       pending_source         <= SOURCE_DEMAND;
-      pending_low_confidence <= 1'b0;
+      pending_followed       <= 1'b0;
+      pending_weights        <= '0;
     end else begin
       pending_pointer        <= candidate_pointer;
       pending_skip           <= candidate_skip;
       pending_source         <= candidate_source;
-      pending_low_confidence <= candidate_low_confidence;
+      pending_followed       <= candidate_followed;
+      pending_weights        <= candidate_weights;
     end
   end
 

@@ -37,6 +37,8 @@ module tcf_fill
   output logic [127:0]             data_word,
   output logic [7:0]               set,
   output logic [1:0]               data_next,
+  output logic [1:0]               dir_hold,
+  output logic [7:0]               data_select,
   input  logic [7:0][63:0]         dir_read_data,
 
   // Replacement state
@@ -284,10 +286,18 @@ module tcf_fill
   // ---------------------------------------------------------------------------
   // State machine
   // ---------------------------------------------------------------------------
+  // An invalidate context reads the next row in the cycle in which it finds
+  // no match in the current one, so a row without a match takes one cycle
+  // and a row with a match three.
+  logic context_scan;
+
+  assign context_scan = (state == STATE_COMPARE) && (op_code == OP_INVALIDATE_CTX) && (context_mask == '0);
+
   always_comb begin
     operation_done = 1'b0;
     case (state)
-      STATE_COMPARE: operation_done = (op_code == OP_INVALIDATE_ADDR) && !(|way_match);
+      STATE_COMPARE: operation_done = ((op_code == OP_INVALIDATE_ADDR) && !(|way_match))
+                                   || (context_scan && last_row);
       STATE_WRITE:   operation_done = (op_code == OP_INSERT) || (op_code == OP_INVALIDATE_ADDR) || last_row;
       default:       operation_done = 1'b0;
     endcase
@@ -329,7 +339,13 @@ module tcf_fill
       end
 
       STATE_COMPARE: begin
-        state_next = operation_done ? STATE_IDLE : STATE_WRITE;
+        if (operation_done) begin
+          state_next = STATE_IDLE;
+        end else if (context_scan) begin
+          row_next = row + 8'd1;
+        end else begin
+          state_next = STATE_WRITE;
+        end
       end
 
       default: begin
@@ -479,6 +495,8 @@ module tcf_fill
       data_word   = '0;
     end else if (state == STATE_READ) begin
       dir_enable = (op_code == OP_INVALIDATE_CTX) ? 8'hFF : bank_ways;
+    end else if (context_scan && !last_row) begin
+      dir_enable = 8'hFF;
     end else if (write_active) begin
       dir_enable = write_ways;
       dir_write  = 1'b1;
@@ -490,7 +508,50 @@ module tcf_fill
     end
   end
 
-  assign set = row;
+  assign set = context_scan ? row + 8'd1 : row;
+
+  // Banks whose directories the fill uses in this cycle, registered for the
+  // arbitration; a walk holds both banks throughout, an insert or invalidate
+  // address leaves its compare cycle to lookups
+  logic [1:0] hold_next;
+  logic [1:0] operation_banks;
+  logic [1:0] operation_code;
+
+  assign operation_code  = start ? record.op : op_code;
+  assign operation_banks = (operation_code == OP_INVALIDATE_CTX) || (operation_code == OP_INVALIDATE_ALL)
+                         ? 2'b11
+                         : ((start ? record_index[8] : op_bank) ? 2'b10 : 2'b01);
+
+  always_comb begin
+    case (state_next)
+      STATE_CLEAR:   hold_next = 2'b11;
+      STATE_IDLE:    hold_next = 2'b00;
+      STATE_COMPARE: hold_next = (operation_banks == 2'b11) ? 2'b11 : 2'b00;
+      default:       hold_next = operation_banks;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dir_hold <= 2'b11;
+    end else begin
+      dir_hold <= hold_next;
+    end
+  end
+
+  // Copy of the data write enables for the write-data multiplexers alone,
+  // so that their load stays off the address select
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      data_select <= '1;
+    end else if (state_next == STATE_CLEAR) begin
+      data_select <= '1;
+    end else if ((state == STATE_COMPARE) && (op_code == OP_INSERT)) begin
+      data_select <= chosen_select;
+    end else begin
+      data_select <= '0;
+    end
+  end
 
   // Bank whose data macros an insert writes in the next cycle
   assign data_next = ((state == STATE_COMPARE) && (op_code == OP_INSERT)) ? (op_bank ? 2'b10 : 2'b01) : 2'b00;

@@ -29,6 +29,7 @@ module tcf_lookup
   output logic [7:0]                   demand_set,
   input  logic                         demand_grant,
   input  logic                         demand_data_read,
+  output logic [1:0]                   demand_data_possible,
   output logic                         demand_data_valid,
   output logic [2:0]                   demand_data_macro,
   output logic [7:0]                   demand_data_set,
@@ -185,8 +186,7 @@ module tcf_lookup
   // Three places in a ring: D0 is the place at the head, the other two are
   // the skid entries. Ready is registered from the occupancy after this
   // edge, so the skid entries take up a lookup that waits for its bank
-  // without a gap in the transfers. Only the head pointer, the count, ready
-  // and the D0 register see the late bank grant.
+  // without a gap in the transfers.
   localparam int QUEUE_DEPTH = 3;
 
   resolution_t incoming;
@@ -224,9 +224,9 @@ module tcf_lookup
   // the shadow search and the set index start straight from flip-flops. The
   // shadow map gets a copy of the key, and the set index is computed when a
   // resolution arrives, so that neither the key's load nor the hash lies
-  // behind the late head select. The
-  // port data is written into the tail place in every cycle in which the
-  // queue is not full, so the late res_valid drives only a few flip-flops.
+  // behind the late head select. The port data is written into the tail
+  // place in every cycle in which the queue is not full, so the late
+  // res_valid drives only a few flip-flops.
   logic [1:0]              head_next;
   logic [1:0]              count_after_pop;
   resolution_t             head_word;
@@ -294,10 +294,10 @@ module tcf_lookup
   // D1: set index, shadow search, bank request
   // ---------------------------------------------------------------------------
   // A lookup is issued only while every lookup in flight that may still miss
-  // can get a miss slot, so the stages after D1 never wait. A resolution that
-  // already hit in D2 needs none. A resolution that is sure
-  // to be dropped needs no bank slot: the epoch only moves forward, so one
-  // that is old now is still old in D3.
+  // can get a miss slot, so the stages after D1 never wait; a lookup that
+  // already hit in D2 needs none. A resolution that is sure to be dropped
+  // needs no bank slot: the epoch only moves forward, so one that is old now
+  // is still old in D3.
   logic       d1_valid;
   logic       d2_valid;
   logic       d1_doomed;
@@ -378,7 +378,8 @@ module tcf_lookup
     d1_data_read <= demand_data_read;
   end
 
-  assign demand_data_valid = d1_valid && lookup_hit && !d1_data_read;
+  assign demand_data_possible = (d1_valid && !d1_data_read) ? (d1_bank ? 2'b10 : 2'b01) : 2'b00;
+  assign demand_data_valid    = d1_valid && lookup_hit && !d1_data_read;
   assign demand_data_macro = {d1_bank, lookup_way};
   assign demand_data_set   = d1_set;
   assign lookup_word       = freshest(lookup_pointer, data_read_data[{d1_bank, lookup_way}],

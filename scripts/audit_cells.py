@@ -86,6 +86,27 @@ def def_instances(path):
 
 
 # -----------------------------------------------------------------------------
+# Threshold voltage share
+# -----------------------------------------------------------------------------
+
+# Taps, fillers and decaps are no logic and stay out of the count
+PHYSICAL_ONLY = re.compile(r'^(TAPCELL|FILLER|DECAP)')
+VT_SUFFIX = re.compile(r'_ASAP7_75t_(SL|L|R)$')
+
+
+def vt_share(pairs):
+    counts = {'SL': 0, 'L': 0, 'R': 0}
+    for _, cell in pairs:
+        match = VT_SUFFIX.search(cell)
+        if match and not PHYSICAL_ONLY.match(cell):
+            counts[match.group(1)] += 1
+    total = sum(counts.values())
+    if not total:
+        return 'no standard cell'
+    return f'SLVT {counts["SL"]} of {total} standard cells ({100.0 * counts["SL"] / total:.1f}%)'
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
@@ -126,7 +147,8 @@ def main():
         for instance, cell in offenders:
             print(f'audit_cells: {design}: {instance} is a removed cell {cell}')
         verdict = 'FAIL' if offenders else 'PASS'
-        print(f'audit_cells: {verdict} {design}: {len(pairs)} instances, {len(offenders)} of removed cells')
+        print(f'audit_cells: {verdict} {design}: {len(pairs)} instances, {len(offenders)} of removed cells, '
+              f'{vt_share(pairs)}')
         failed |= bool(offenders)
 
     sys.exit(1 if failed else 0)

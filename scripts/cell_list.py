@@ -5,7 +5,6 @@
 
 import argparse
 import gzip
-import itertools
 import re
 import sys
 from pathlib import Path
@@ -25,7 +24,7 @@ def open_text(path):
 
 
 def read_library(path):
-    """Cells of one Liberty file: name, area, pins, sequential groups."""
+    """Cells of one Liberty file: name, pins, sequential groups."""
     library = None
     cells = {}
     stack = []
@@ -44,7 +43,7 @@ def read_library(path):
                     library = argument
                 elif kind == 'cell' and depth == 1:
                     cell = {'name': argument, 'library': library, 'pins': {},
-                            'sequential': [], 'clock_gate': False, 'area': 0.0}
+                            'sequential': [], 'clock_gate': False}
                     cells[argument] = cell
                 elif kind == 'pin' and depth == 2 and cell is not None:
                     pin = {'direction': '', 'function': ''}
@@ -58,9 +57,7 @@ def read_library(path):
                 if match and cell is not None:
                     key, value = match.group(1), match.group(2).strip()
                     depth = len(stack)
-                    if depth == 2 and key == 'area':
-                        cell['area'] = float(value)
-                    elif depth == 2 and key == 'clock_gating_integrated_cell':
+                    if depth == 2 and key == 'clock_gating_integrated_cell':
                         cell['clock_gate'] = True
                     elif depth == 3 and stack[2] == 'pin' and key in ('direction', 'function'):
                         pin[key] = value
@@ -349,6 +346,12 @@ def scan_twins(flop, candidates):
 # Main
 # -----------------------------------------------------------------------------
 
+def write_if_changed(path, text):
+    """Leaves a file with the same text untouched, so that its date stays."""
+    if not path.is_file() or path.read_text() != text:
+        path.write_text(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description='Derive the approved cell list from Liberty.')
     parser.add_argument('--out', required=True, help='output folder')
@@ -407,10 +410,10 @@ def main():
     barred = sorted(set(removed) | set(no_twin))
     barred_in_synthesis = sorted(set(barred) | set(scan_cells))
     approved = sorted(set(cells) - set(barred))
-    (out / 'removed.txt').write_text(''.join(f'{name}\t{removed[name]}\n' for name in sorted(removed)))
-    (out / 'dont_use.txt').write_text(''.join(f'{name}\n' for name in barred))
-    (out / 'synth_dont_use.txt').write_text(''.join(f'{name}\n' for name in barred_in_synthesis))
-    (out / 'approved.txt').write_text(''.join(f'{name}\n' for name in approved))
+    write_if_changed(out / 'removed.txt', ''.join(f'{name}\t{removed[name]}\n' for name in sorted(removed)))
+    write_if_changed(out / 'dont_use.txt', ''.join(f'{name}\n' for name in barred))
+    write_if_changed(out / 'synth_dont_use.txt', ''.join(f'{name}\n' for name in barred_in_synthesis))
+    write_if_changed(out / 'approved.txt', ''.join(f'{name}\n' for name in approved))
 
     # Summary
     print(f'cell_list: {len(cells)} cells read from {len(arguments.liberty)} Liberty files')

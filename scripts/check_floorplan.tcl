@@ -65,6 +65,8 @@ foreach inst [$block getInsts] {
 }
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 note [format "utilisation %.2f %% (cells %.1f um2, macros %.1f um2)" $utilisation $cell_area $macro_area]
+# A placed design lies a few points under the routed goal; one over it by
+# more than two points will not route at the goal.
 set goal [expr {100.0 * $utilisation_goal}]
 if {$utilisation > $goal + 2.0 || $utilisation < $goal - 12.0} {
   fail [format "utilisation %.2f %% is outside %.0f to %.0f %%" $utilisation [expr {$goal - 12.0}] [expr {$goal + 2.0}]]
@@ -73,6 +75,11 @@ if {$utilisation > $goal + 2.0 || $utilisation < $goal - 12.0} {
 # -----------------------------------------------------------------------------
 # Macro band
 # -----------------------------------------------------------------------------
+# The band is 84 um high, with a small gap between stacked macros.
+if {$band_height < 84.0 - 0.001 || $band_height > 84.5} {
+  fail "band height $band_height um is not about 84 um"
+}
+
 # Columns from left to right: kind and bank of the macros that each holds.
 set expected_columns {dir0 dir0 data0 data0 data0 data0 exit exit data1 data1 data1 data1 dir1 dir1}
 

@@ -95,7 +95,7 @@ XCHECK_BAD_DIR = $(CHECKS_DIR)/xcheck_selftest
 XCHECK_MODELS  = $(sort $(wildcard models/*.sv))
 
 xcheck:
-	$(call xcheck_run,$(RTL_FILES) $(XCHECK_MODELS),$(XCHECK_DIR)) \
+	@$(call xcheck_run,$(RTL_FILES) $(XCHECK_MODELS),$(XCHECK_DIR)) \
 	  || { cat $(XCHECK_DIR)/run.log; echo "xcheck: FAIL"; exit 1; }
 	sed -n '/^output /,$$p' $(XCHECK_DIR)/run.log
 	grep -qx 'XCHECK PASS' $(XCHECK_DIR)/run.log
@@ -108,7 +108,7 @@ xcheck-selftest:
 	cp -r rtl $(XCHECK_BAD_DIR)/rtl
 	sed -i -f tests/cases/xcheck_no_reset.sed $(XCHECK_BAD_DIR)/rtl/tcf_fetch_out.sv
 	! cmp -s rtl/tcf_fetch_out.sv $(XCHECK_BAD_DIR)/rtl/tcf_fetch_out.sv
-	! ( $(call xcheck_run,$(addprefix $(XCHECK_BAD_DIR)/,$(RTL_FILES)) $(XCHECK_MODELS),$(XCHECK_BAD_DIR)) )
+	@! ( $(call xcheck_run,$(addprefix $(XCHECK_BAD_DIR)/,$(RTL_FILES)) $(XCHECK_MODELS),$(XCHECK_BAD_DIR)) )
 	grep -q 'fetch_valid is unknown' $(XCHECK_BAD_DIR)/run.log
 	@echo "xcheck-selftest: the run failed on the RTL without the fetch valid reset, as it must"
 

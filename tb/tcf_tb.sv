@@ -252,6 +252,7 @@ module tcf_tb;
   longint      last_stall_edge = -100;
   longint      last_fill_edge = -100;
   longint      last_not_ready_edge = -100;
+  longint      last_credit_edge = 0;
   int          epoch_offered = 0;
   int          epoch_resolved = 0;
 
@@ -281,6 +282,7 @@ module tcf_tb;
   longint      event_edges [$];
   bit          restart_seen = 1'b0;
   longint      first_ready_edge = -1;
+  longint      first_fill_edge = -1;
   longint      restart_latency = -1;
 
   // Register values over time (-1 stands for either value)
@@ -517,6 +519,9 @@ module tcf_tb;
     if (translator_in_reset) begin
       return;
     end
+    if (first_fill_edge < 0 && first_free_edge > reset_effect_edge) begin
+      first_fill_edge = edge_number;
+    end
     if (record.foreign) begin
       in_flight++;
       return;
@@ -527,6 +532,15 @@ module tcf_tb;
       return;
     end
     in_flight++;
+
+    // A walk of all 256 sets gets its own allowance in the fill watchdog, after
+    // the walks queued before it
+    if (record.op == RECORD_INV_CTX || record.op == RECORD_INV_ALL) begin
+      if (last_credit_edge < edge_number) begin
+        last_credit_edge = edge_number;
+      end
+      last_credit_edge = last_credit_edge + 800;
+    end
     case (record.op)
       RECORD_INSERT:  translations.sent_insert(record.version, edge_number);
       RECORD_INV:     translations.sent_invalidate_block(record.block, edge_number);
@@ -566,6 +580,7 @@ module tcf_tb;
     end
     in_flight--;
     credits++;
+    last_credit_edge = edge_number;
     if (in_flight == 0) begin
       translations.all_complete(edge_number);
     end
@@ -691,6 +706,8 @@ module tcf_tb;
     last_commit_edge = edge_number;
   endfunction
 
+  // A redirect block is committed when it runs; any other block when res_confirm
+  // arrives for its predecessor's resolution. Both go through commit_block.
   function automatic void run_block(fetched_t block_record);
     resolution_t resolution;
     path_entry_t entry;
@@ -854,7 +871,7 @@ module tcf_tb;
       measure_resolutions++;
     end
     resolution_log.push_back(resolution);
-    while (resolution_log.size() > 400) begin
+    while (resolution_log.size() > 3000) begin
       void'(resolution_log.pop_front());
     end
   endfunction
@@ -1026,7 +1043,9 @@ module tcf_tb;
         fail($sformatf("redirect block to guest %h with no resolution that targets it",
                        guest.address[offer.block]));
       end else begin
-        mark_live(cause);
+        if (candidates == 1) begin
+          mark_live(cause);
+        end
         offer.cause_edge = resolution_log[cause].transfer_edge;
         last_cause_edge  = offer.cause_edge;
         latency = int'(edge_number - offer.cause_edge);
@@ -1037,7 +1056,12 @@ module tcf_tb;
           fail("shadow-map redirect while CONTROL disables the shadow map");
         end
 
-        // Uncontended case: fetch queue drained, no fill, no older redirect in flight
+        if (resolution_log[cause].restart && !seen_redirect) begin
+          $display("INFO first redirect after reset %0d cycles after the restart (target written before it: %0d)",
+                   latency, translations.certainly_present(offer.block, offer.cause_edge));
+        end
+
+        // Uncontended case: fetch queue drained, no record in the fill buffer, no older redirect in flight
         if (last_fill_edge < offer.cause_edge - 4 && last_stall_edge < offer.cause_edge &&
             last_redirect_edge < offer.cause_edge) begin
           if (offer.source == SOURCE_SHADOW) begin
@@ -1111,15 +1135,18 @@ module tcf_tb;
   // ===========================================================================
   function automatic void on_miss_offer();
     int found;
+    int candidates;
     int block;
     int open_count;
     // Earliest recent resolution that may have sent it, so that the absence check is safe
-    found = -1;
+    found      = -1;
+    candidates = 0;
     for (int i = resolution_log.size() - 1; i >= 0; i--) begin
       if (!resolution_log[i].dropped && resolution_log[i].target == miss_target &&
           resolution_log[i].context_value == miss_context && resolution_log[i].transfer_edge < edge_number &&
           resolution_log[i].transfer_edge > edge_number - 3000) begin
         found = i;
+        candidates++;
       end
     end
     block = guest.find(miss_target, miss_context);
@@ -1135,7 +1162,9 @@ module tcf_tb;
                      (found >= 0) ? resolution_log[found].seq : -1, (found >= 0) ? resolution_log[found].dropped : 0));
       found = -1;
     end else begin
-      mark_live(found);
+      if (candidates == 1) begin
+        mark_live(found);
+      end
       if (block >= 0 && translations.certainly_present(block, resolution_log[found].transfer_edge)) begin
         fail($sformatf("miss request for %h, which was in the table (resolution seq %02h at edge %0d, version %0d written at edge %0d)",
                        miss_target, resolution_log[found].seq, resolution_log[found].transfer_edge,
@@ -1207,6 +1236,7 @@ module tcf_tb;
     resolution_log.delete();
     open_misses.delete();
     startup_pulses    = 0;
+    first_fill_edge   = -1;
     log_value(control_edges, control_values, edge_number, 'hE);
     log_value(region_edges, region_values, edge_number, 0);
     log_value(overrun_edges, overrun_values, edge_number, 0);
@@ -1219,10 +1249,11 @@ module tcf_tb;
   // ===========================================================================
   // Edge engine
   // ===========================================================================
-  logic        drive_res_valid;
   logic        drive_fetch_ready;
   logic        drive_miss_ready;
 
+  // The engine reads every port as it was before the edge and drives the inputs
+  // with nonblocking assignments, so it behaves like one more register stage.
   always @(posedge clk) begin
     edge_number++;
     now_edge = edge_number;
@@ -1345,7 +1376,18 @@ module tcf_tb;
       end
       drive_miss_ready = rng.chance(miss_ready_percent);
 
-      // Watchdog
+      if (in_flight > 0) begin
+        last_fill_edge = edge_number;
+      end
+
+      // Watchdogs: commits, and fill records that wait for a bank slot
+      if ((in_flight == 0 || core_low) && last_credit_edge < edge_number) begin
+        last_credit_edge = edge_number;
+      end
+      if (edge_number - last_credit_edge > 600) begin
+        fail("no fill record completed for 600 cycles while records were outstanding");
+        last_credit_edge = edge_number;
+      end
       if (traffic_on && edge_number - last_commit_edge > watchdog_cycles) begin
         fail($sformatf("watchdog: no commit for %0d cycles", watchdog_cycles));
         last_commit_edge = edge_number;
@@ -1391,18 +1433,21 @@ module tcf_tb;
 
   // Port trace for debugging, from edge +trace=N on
   longint trace_from = -1;
+  longint trace_length = 200;
   initial begin
+    void'($value$plusargs("trace_length=%d", trace_length));
     if (!$value$plusargs("trace=%d", trace_from)) begin
       trace_from = -1;
     end
   end
 
   always @(posedge clk) begin
-    if (trace_from >= 0 && edge_number >= trace_from && edge_number < trace_from + 200) begin
-      $display("TRACE %0d rv%0d rr%0d seq%02h tgt%h rs%0d | cf%0d %02h | fv%0d fr%0d seq%02h a%h src%0d rd%0d lc%0d | mv%0d mr%0d %h | fl%0d cr%0d",
+    if (trace_from >= 0 && edge_number >= trace_from && edge_number < trace_from + trace_length) begin
+      $display("TRACE %0d rv%0d rr%0d seq%02h tgt%h rs%0d | cf%0d %02h | fv%0d fr%0d seq%02h a%h src%0d rd%0d lc%0d | mv%0d mr%0d %h t%02h | fl%0d cr%0d %h t%02h op%0d",
                edge_number, res_valid, res_ready, res_seq, res_target[15:0], res_restart, res_confirm, res_confirm_seq,
                fetch_valid, fetch_ready, fetch_seq, fetch_addr[15:0], fetch_source, fetch_redirect, fetch_low_confidence,
-               miss_valid, miss_ready, miss_target[15:0], fill_valid, fill_credit);
+               miss_valid, miss_ready, miss_target[15:0], miss_tag, fill_valid, fill_credit, fill_guest[15:0], fill_tag,
+               fill_op);
     end
   end
 

@@ -147,7 +147,7 @@
     return side;
   endfunction
 
-  // Random guest: a ring with calls, returns, indirect dispatch and set collisions
+  // Random program: a ring with calls, returns, indirect dispatch and set collisions
   function automatic void build_random_program(int ring_size, ref int ring [$], ref int handlers [$]);
     int functions [$];
     int members [$];
@@ -572,7 +572,7 @@
     int     redirects_before;
 
     build_loop(32, loop);
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 20; i++) begin
       far.push_back(guest.add_block(i % 2, -1, 1, rng.range(2, 40)));
       guest.set_exit(far[i], 0, KIND_DIRECT, loop[6]);
       guest.set_exit(far[i], 1, KIND_DIRECT, loop[6]);
@@ -618,6 +618,34 @@
     if (redirect_count_to(far[1]) != 0) begin
       fail("the fill of an insert-only miss redirected fetch");
     end
+
+    // The same from three more places in the loop, which change the bank phases
+    for (int place = 0; place < 3; place++) begin
+      guest.set_exit(loop[12 + place * 7], 1, KIND_DIRECT, far[12 + place * 2]);
+      guest.set_exit(far[12 + place * 2], 0, KIND_DIRECT, loop[13 + place * 7]);
+      guest.set_exit(far[12 + place * 2], 1, KIND_DIRECT, loop[13 + place * 7]);
+      wrong_targets.delete();
+      wrong_targets.push_back(far[13 + place * 2]);
+      run_until_steady(10);
+      fork
+        take_exit_once(loop[12 + place * 7]);
+      join_none
+      wait_miss_for(far[12 + place * 2], 3000, found);
+      miss_edge      = edge_number;
+      offers_at_miss = offers_total;
+      while (!answer_seen_edge.exists(far[12 + place * 2]) && edge_number < miss_edge + 400) begin
+        @(negedge clk);
+      end
+      answer_edge = edge_number;
+      fetch_rate  = real'(offers_total - offers_at_miss) / real'(answer_edge - miss_edge);
+      $display("INFO blocks per cycle between miss and fill %0.3f (from loop block %0d)", fetch_rate, 12 + place * 7);
+      if (fetch_rate < 0.95 * chain_rate) begin
+        fail($sformatf("fetch ran at %0.3f blocks a cycle while a miss was outstanding, %0.3f before",
+                       fetch_rate, chain_rate));
+      end
+      wait_cycles(300);
+    end
+    run_until_steady(10);
 
     // Relookup of the filled block after its first resolution trained it
     answer_delay_min = 10;
@@ -811,6 +839,118 @@
     schedule_invalidate(RECORD_INV_ALL, 0, 0);
     wait_cycles(1200);
     register_read(ADDRESS_STATUS, value);
+
+    check_victims(loop[0]);
+    check_every_row(loop[0]);
+  endtask
+
+  function automatic bit set_used(int index);
+    for (int block = 0; block < guest.block_count; block++) begin
+      if (guest.fold_index(guest.address[block], guest.context_id[block]) == index) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Victim choice with all ways valid: the least recently used way. Two rounds
+  // in a fresh set of each group of 16 sets, with uses by restart that leave a
+  // known block least recently used.
+  task automatic check_victims(int home);
+    int lru [5];
+    int uses [4][4];
+    int use_count [4];
+    int index;
+    int order;
+    int victim;
+    int misses_before;
+
+    uses      = '{'{1, 2, 3, 0}, '{1, 0, 3, 2}, '{2, 3, 1, 0}, '{3, 2, 0, 1}};
+    use_count = '{3, 4, 4, 4};
+    for (int round = 0; round < 64; round++) begin
+      index = (round % 32) * 16 + rng.range(0, 15);
+      while (set_used(index)) begin
+        index = (round % 32) * 16 + rng.range(0, 15);
+      end
+      for (int i = 0; i < 5; i++) begin
+        lru[i] = guest.add_at(guest.address_for(index, index / 256, 1), 1, rng.range(2, 30));
+        guest.set_exit(lru[i], 0, KIND_DIRECT, home);
+        guest.set_exit(lru[i], 1, KIND_DIRECT, home);
+      end
+      order  = (round + (round / 32) * 2) % 4;
+      victim = order;
+      for (int i = 0; i < 4; i++) begin
+        schedule_insert(lru[i]);
+        wait_translator_idle(2000);
+      end
+      for (int i = 0; i < use_count[order]; i++) begin
+        interrupt(lru[uses[order][i]]);
+        wait_cycles(40);
+      end
+      schedule_insert(lru[4]);
+      wait_translator_idle(2000);
+      wait_cycles(10);
+      misses_before = miss_count_of(lru[victim]);
+      interrupt(lru[4]);
+      wait_cycles(40);
+      interrupt(lru[victim]);
+      wait_cycles(100);
+      if (miss_count_of(lru[4]) != 0) begin
+        fail($sformatf("victim round %0d (set %h): the block just inserted missed", round, index));
+      end
+      if (miss_count_of(lru[victim]) != misses_before + 1) begin
+        fail($sformatf("victim round %0d (set %h): block %0d, the least recently used, was not replaced", round,
+                       index, victim));
+      end
+    end
+  endtask
+
+  // Four ways of a base set and of every set that differs from it in one index
+  // bit, in both banks, run as one chain of blocks: each lookup must hit
+  task automatic check_every_row(int home);
+    int rows [$];
+    int index;
+    int base;
+    bit clash;
+
+    clash = 1'b1;
+    while (clash) begin
+      base  = rng.range(0, 255);
+      clash = 1'b0;
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int bit_index = -1; bit_index < 8; bit_index++) begin
+          clash = clash || set_used(bank * 256 + (base ^ ((bit_index < 0) ? 0 : (1 << bit_index))));
+        end
+      end
+    end
+    schedule_invalidate(RECORD_INV_ALL, 0, 0);
+    wait_translator_idle(3000);
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int bit_index = -1; bit_index < 8; bit_index++) begin
+        index = bank * 256 + (base ^ ((bit_index < 0) ? 0 : (1 << bit_index)));
+        for (int way = 0; way < 4; way++) begin
+          rows.push_back(guest.add_at(guest.address_for(index, bank, 1), 1, rng.range(2, 30)));
+        end
+      end
+    end
+    foreach (rows[i]) begin
+      guest.set_exit(rows[i], 0, KIND_DIRECT, (i + 1 < rows.size()) ? rows[i + 1] : home);
+      guest.set_exit(rows[i], 1, KIND_DIRECT, home);
+      schedule_insert(rows[i]);
+    end
+    wait_translator_idle(4000);
+    wait_cycles(20);
+    interrupt(rows[0]);
+    wait_cycles(2500);
+    if (guest.visits[rows[rows.size() - 1]] == 0) begin
+      fail("row check: the chain of blocks was not run to its end");
+    end
+    foreach (rows[i]) begin
+      if (miss_count_of(rows[i]) != 0) begin
+        fail($sformatf("row check: block %0d of set %h missed after all were written", i,
+                       guest.fold_index(guest.address[rows[i]], 1)));
+      end
+    end
   endtask
 
   // ===========================================================================
@@ -825,13 +965,15 @@
     int misses_after_warmup [$];
     int shadow_before;
 
-    dispatcher  = guest.add_block(0, -1, 1, 6);
+    // Five handlers share one set; every other block has a set of its own
     crowded_set = 256 + rng.range(0, 255);
+    dispatcher  = guest.add_at(guest.address_for((crowded_set + 1) % 512, 1, 1), 1, 6);
     for (int i = 0; i < 20; i++) begin
       if (i < 5) begin
         handlers.push_back(guest.add_at(guest.address_for(crowded_set, 1, 1), 1, rng.range(2, 60)));
       end else begin
-        handlers.push_back(guest.add_block(rng.range(0, 1), -1, 1, rng.range(2, 60)));
+        handlers.push_back(guest.add_at(guest.address_for((crowded_set + 2 + i * 13) % 512, 1, 1), 1,
+                                        rng.range(2, 60)));
       end
       guest.set_exit(handlers[i], 0, KIND_DIRECT, dispatcher);
       guest.set_exit(handlers[i], 1, KIND_DIRECT, dispatcher);
@@ -905,6 +1047,11 @@
     int  recursive;
     int  recursive_return;
     int  base;
+    int  leaf_side;
+    int  side_redirects;
+    int  recursion_caller;
+    int  nested [12];
+    int  nested_return [11];
 
     main[7] = guest.add_block(1, -1, 1, 9);
     main[6] = guest.add_caller(main[7], 0, -1);
@@ -920,6 +1067,23 @@
     recursive_return = guest.add_block(0, -1, 1, 4);
     recursive        = guest.add_caller(recursive_return, 1, -1);
     base             = guest.add_block(0, -1, 1, 8);
+    recursion_caller = guest.add_caller(main[6], 1, -1);
+    for (int i = 0; i < 11; i++) begin
+      nested_return[i] = guest.add_block(i % 2, -1, 1, rng.range(2, 20));
+      nested[i]        = guest.add_caller(nested_return[i], (i + 1) % 2, -1);
+    end
+    nested[11] = guest.add_block(1, -1, 1, 7);
+    for (int i = 0; i < 11; i++) begin
+      guest.set_call(nested[i], 0, nested[i + 1], nested_return[i]);
+      guest.set_exit(nested[i], 1, KIND_DIRECT, nested_return[i]);
+      guest.set_exit(nested_return[i], 0, KIND_RETURN, 0);
+      guest.set_exit(nested_return[i], 1, KIND_RETURN, 0);
+    end
+    guest.set_exit(nested[11], 0, KIND_RETURN, 0);
+    guest.set_exit(nested[11], 1, KIND_RETURN, 0);
+    leaf_side        = guest.add_block(1, -1, 1, 10);
+    guest.set_exit(leaf_side, 0, KIND_DIRECT, leaf_exit);
+    guest.set_exit(leaf_side, 1, KIND_DIRECT, leaf_exit);
 
     guest.set_call(main[0], 0, leaf_entry, main[1]);
     guest.set_call(main[1], 0, leaf_entry, main[2]);
@@ -930,6 +1094,8 @@
     guest.set_exit(main[6], 0, KIND_DIRECT, main[7]);
     guest.set_call(main[6], 1, recursive, main[7]);
     guest.set_exit(main[7], 0, KIND_DIRECT, main[0]);
+    guest.set_call(recursion_caller, 0, recursive, main[6]);
+    guest.set_exit(recursion_caller, 1, KIND_DIRECT, main[6]);
     guest.set_exit(leaf_entry, 0, KIND_DIRECT, leaf_exit);
     guest.set_exit(leaf_entry, 1, KIND_DIRECT, leaf_exit);
     guest.set_exit(leaf_exit, 0, KIND_RETURN, 0);
@@ -967,15 +1133,39 @@
       fail("no block from the return stack");
     end
 
+    // Eleven nested calls below one from the main loop fill all 12 entries: once
+    // trained, every call and return is predicted
+    guest.set_call(recursion_caller, 0, nested[0], main[6]);
+    guest.set_exit(main[5], 0, KIND_DIRECT, recursion_caller);
+    wait_cycles(3000);
+    measure_window(2000);
+    $display("INFO 12 frames: %0.3f blocks a cycle, %0d redirects", rate(measure_blocks), measure_redirects);
+    if (measure_redirects != 0) begin
+      fail($sformatf("%0d redirects in nested calls 12 frames deep", measure_redirects));
+    end
+
     // Recursion 16 deep overflows the 12-entry stack
-    guest.set_policy(main[6], POLICY_FIXED, 1);
+    guest.set_call(recursion_caller, 0, recursive, main[6]);
     wait_cycles(5000);
-    guest.set_policy(main[6], POLICY_FIXED, 0);
+    guest.set_exit(main[5], 0, KIND_DIRECT, main[6]);
     wait_cycles(1500);
     measure_window(1500);
     $display("INFO after overflow: %0.3f blocks a cycle, %0d redirects", rate(measure_blocks), measure_redirects);
     if (measure_redirects != 0) begin
       fail($sformatf("%0d redirects after the recursion ended", measure_redirects));
+    end
+
+    // A mispredict inside the leaf flushes pushes in flight: the restored stack
+    // still predicts the return, so each side exit costs exactly one redirect
+    guest.set_exit(leaf_entry, 1, KIND_DIRECT, leaf_side);
+    guest.set_policy(leaf_entry, POLICY_PERIOD, 3);
+    wait_cycles(2000);
+    side_redirects = redirect_count_to(leaf_side);
+    measure_window(2500);
+    side_redirects = redirect_count_to(leaf_side) - side_redirects;
+    $display("INFO leaf side exits: %0d redirects, %0d of them to the side block", measure_redirects, side_redirects);
+    if (side_redirects == 0 || measure_redirects != side_redirects) begin
+      fail($sformatf("%0d redirects for %0d mispredicts inside the leaf", measure_redirects, side_redirects));
     end
   endtask
 
@@ -1076,11 +1266,13 @@
       register_post(1'b0, ADDRESS_STATUS, 0);
       wait_cycles(3 + lead);
       core_release(lead);
-      if (lead % 3 == 0) begin
-        schedule_insert(guest.at(committed_position).block);
-      end
+      schedule_insert(guest.at(committed_position).block);
       commits_before = commits;
       wait_cycles(900);
+      if (first_fill_edge != first_free_edge + 1) begin
+        fail($sformatf("first record after the reset seen at edge %0d, the first credit at %0d", first_fill_edge,
+                       first_free_edge));
+      end
       if (commits == commits_before) begin
         fail("no progress after a core reset");
       end
@@ -1130,6 +1322,7 @@
     int          loop [$];
     logic [31:0] value;
     logic [111:0] register_vectors [33];
+    int           vectors_run;
     longint      commits_before;
     int          waited;
 
@@ -1141,17 +1334,28 @@
     power_on();
 
     // Reset values, unmapped and unaligned addresses, writable bits (vector file)
+    for (int i = 0; i < 33; i++) begin
+      register_vectors[i] = 'x;
+    end
     $readmemh("tests/cases/register_map.hex", register_vectors);
+    vectors_run = 0;
     foreach (register_vectors[i]) begin
+      if ($isunknown(register_vectors[i])) begin
+        continue;
+      end
+      vectors_run++;
       if (register_vectors[i][111:108] != 0) begin
         register_write(register_vectors[i][107:96], register_vectors[i][95:64]);
-      end else if (register_vectors[i][107:96] !== 12'hxxx) begin
+      end else begin
         register_read(register_vectors[i][107:96], value);
         if ((value & register_vectors[i][31:0]) != register_vectors[i][63:32]) begin
           fail($sformatf("vector %0d: %h reads %h, expected %h under mask %h", i, register_vectors[i][107:96],
                          value, register_vectors[i][63:32], register_vectors[i][31:0]));
         end
       end
+    end
+    if (vectors_run != 33) begin
+      fail($sformatf("%0d of 33 register vectors read from tests/cases/register_map.hex", vectors_run));
     end
     register_check_all();
 
@@ -1242,7 +1446,7 @@
   endtask
 
   // ===========================================================================
-  // Run: six cases of the second plan review
+  // Run: cases of the second plan review and of the models
   // ===========================================================================
   // Blocks of the case program, named in the case files
   int case_loop [$];
@@ -1319,7 +1523,7 @@
     run_until_steady(12);
     wait_cycles(500);
 
-    // Case 1: a miss from the abandoned path must not redirect once the first fill has
+    // Case 1: a miss from the abandoned path must not redirect after the first fill
     answer_delay_min = 40;
     answer_delay_max = 40;
     guest.set_exit(loop[5], 1, KIND_DIRECT, absent[0]);

@@ -26,8 +26,7 @@ module scan_shift_tb;
   );
 
   // ---------------------------------------------------------------------------
-  // Register state of every scan flop, in the order of probes.txt, printed
-  // in words of 4096 bits
+  // Register state of every scan flop, in the order of probes.txt
   // ---------------------------------------------------------------------------
   `include "scan_probes.svh"
 
@@ -61,11 +60,15 @@ module scan_shift_tb;
       clk     = 1'b0;
       reg_clk = 1'b0;
       $display("OUT %0d %h", cycle, scan_out);
+
+      // One display call takes at most 8192 bits in the open simulator, so
+      // the state goes out in words of 4096
       if (cycle >= snap_first && cycle < snap_first + snap_count) begin
         for (int word = 0; word < WORDS; word++) begin
           $display("STATE %0d %0d %h", cycle, word, state[word * 4096 +: 4096]);
         end
       end
+
       if (cycle + 1 < cycles) begin
         scan_in = pattern[cycle + 1];
       end
