@@ -182,7 +182,7 @@ equiv-selftest: $(SYNTH_NETLIST)
 	    -e 's/^endmodule/  INVx1_ASAP7_75t_R selftest_invert (.A(selftest_net), .Y(res_ready));\nendmodule/' \
 	  $(SYNTH_NETLIST) > $(BUILD)/equiv-selftest/tcf_bad.v
 	grep -q 'selftest_invert' $(BUILD)/equiv-selftest/tcf_bad.v
-	! EQUIV_NETLIST=$(BUILD)/equiv-selftest/tcf_bad.v EQUIV_TEMPLATE=$(EQUIV_TEMPLATE) STAGES=$(SYNTH_DIR)/stages \
+	! EQUIV_NETLIST=$(BUILD)/equiv-selftest/tcf_bad.v EQUIV_TEMPLATE=$(EQUIV_TEMPLATE) STAGES=$(SYNTH_DIR)/stages EQUIV_X_FALLBACK=0 \
 	  $(EQUIV_SCRIPT) $(BUILD)/equiv-selftest/run > $(BUILD)/equiv-selftest/run.log 2>&1
 	grep -q 'equiv: FAIL, not equivalent' $(BUILD)/equiv-selftest/run.log
 	@echo "equiv-selftest: the proof failed on the altered netlist, as it must"
@@ -225,7 +225,7 @@ include scripts/checks.mk
 # =============================================================================
 
 SIGNOFF     ?= signoff
-TEST_CHECKS ?= lock,design,bench
+TEST_CHECKS ?= lock,design,bench,mutants,coverage
 EARLY_DEF   ?= $(PNR_DIR)/2_place.def
 
 # The test command: the sign-off checks of the RTL and bench, and the
