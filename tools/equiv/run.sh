@@ -48,7 +48,7 @@ cp -al "$stages" "$work/in/stages"
 
 # The proof runs first with every x of the RTL free, the stronger claim. Only
 # where that fails and the findings show an x, it is run again with x as
-# a don't-care.
+# a don't-care, unless EQUIV_X_FALLBACK is 0.
 x_findings=$(grep -Ec '^(x|undriven|full_case|parallel_case)\b' "$work/in/findings.txt" || true)
 
 # Physical-only cells of a layout netlist
@@ -78,7 +78,7 @@ prove() {
 start=$(date +%s)
 golden_x=free
 prove free
-if [ "$status" -eq 1 ] && [ "$x_findings" -gt 0 ]; then
+if [ "$status" -eq 1 ] && [ "$x_findings" -gt 0 ] && [ "${EQUIV_X_FALLBACK:-1}" = 1 ]; then
   echo "equiv: not equivalent with x free, and the reference holds $x_findings x findings: again with x as a don't-care"
   golden_x=dont_care
   prove dont_care
