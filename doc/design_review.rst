@@ -1,0 +1,420 @@
+=========================================
+Kaleidoscope-TCF design review record
+=========================================
+
+This record keeps the faults found in the architecture plan before design
+work and the fix taken for each. Findings R1 to R15 come from the first
+review of the plan, in which every case was worked through the plan step by
+step. Findings S1 to S6 come from a second reading of the plan and concern
+miss handling, prediction checks, training, commit and reset. Each row gives
+the failing case, its severity, the fix, and the test or run that covers it.
+
+1. Severity and status
+======================
+
+A finding is serious when the failing case gives wrong fetch, corrupts the
+table, hangs the block or misses a sign-off target. It is moderate when the
+case loses a transfer at a reset, leaves an unknown value, costs throughput or
+makes a plan figure unreachable without an error in function. A row is open
+until its test or run exists and passes, and closed after that. A test named
+as planned does not exist yet. The testbench statuses come from a run of all
+twelve testbench runs, with their listed seeds, on the current RTL. Every
+closed row is run again with each change of the RTL.
+
+2. Findings
+===========
+
+The table below lists every finding with its current status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 20 6
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - serious
+     - After a flush the redirect block reused sequence number 11, so
+       an old resolution of block 11 still in flight was taken for
+       the new block's and redirected fetch down the wrong path. A
+       wrong-path resolution one cycle behind a mispredict was also
+       accepted, because the flush had not yet reached D3.
+     - Sequence numbers carry a three-bit epoch in bits 7:5, and a
+       resolution of another epoch is dropped. A flush also kills
+       every younger resolution in the skid buffer and in D0 to D3.
+     - Testbench runs epochs (old-epoch resolutions 1 to 15 cycles
+       after a redirect, and a resolution one cycle behind a
+       mispredict with a different, equal or missing target) and
+       random (back-to-back mispredicts against the reference model).
+       Cases model_r1_epoch and model_r1_kill of run cases.
+     - closed
+   * - R2
+     - serious
+     - A link write-back rewrote the whole data word from whatever
+       word the pipeline held last. After a miss and its fill, the
+       first resolution of the filled block wrote a stale word over
+       it, and its host address was lost. A fill that replaced the
+       held entry before the write-back did the same.
+     - A held source word register with pointer and valid bit, loaded
+       from accepted hits and from the answering fill, updated by
+       every write to its pointer and invalidated when a fill
+       replaces the entry.
+     - Testbench runs fills (held word, confidence 3 after three
+       resolutions of a one-block loop, victim on the held block) and
+       cases (model_r2, the first resolution of a filled block and
+       its relookup, and bank_r2_loop).
+     - closed
+   * - R3
+     - serious
+     - The chain followed a call into its callee, but nothing it read
+       held the return point, so every return mispredicted and
+       redirected.
+     - A return link in the data word, trained when the call resolves
+       by a lookup of the return address in a spare bank slot. The
+       chain pushes it on a call and pops it on a return.
+     - Testbench run calls, with a two-block leaf and no return
+       redirect after the first pass.
+     - open: no return redirects, but 0.789 chained blocks a cycle
+       against 1.000 without calls, which the run does not compare
+       yet
+   * - R4
+     - serious
+     - Nothing used the shadow map's result, so 44% of the instances
+       changed no fetch, and its payload held no block length.
+     - The payload is host offset and length. An indirect resolution
+       redirects from a shadow hit in D3. A table miss with a shadow
+       hit fetches from the shadow map and refills. Insert, update
+       and invalidate rules are stated.
+     - Testbench run shadow: dispatch to 20 handlers, five in one
+       set, shadow latency one cycle below the table's, fetch_length
+       against the model.
+     - closed
+   * - R5
+     - serious
+     - With the core reset alone, credits were lost when the
+       translator left reset a cycle later than the block, and fill
+       tags from before the reset matched new misses.
+     - The translator's end of the link is reset with the core and
+       released no later. A fill answers a miss only on equal tag,
+       guest address and context. A record without a credit
+       outstanding is dropped and flagged.
+     - Testbench run core_reset: core reset alone in mid-traffic with
+       a miss and credits in flight, translator released 0 to 5
+       cycles apart. Case model_r5 of run cases.
+     - closed
+   * - R6
+     - serious
+     - After a core reset no resolution belonged to an open window,
+       so none could start fetch, and the block and the back end
+       waited on each other for ever.
+     - The res_restart bit. After a core reset every resolution is
+       dropped until a restart arrives, which redirects fetch.
+     - Testbench run core_reset: power-on and mid-traffic reset, each
+       with a restart in the first cycle that res_ready is high. Case
+       model_r6 of run cases.
+     - closed
+   * - R7
+     - serious
+     - Mirroring the macros top to bottom put every clock, address
+       and enable pin about 83 um below the logic. Clock-pin slew
+       came near the 60 ps limit, and the skew used the chain loop's
+       whole allowance.
+     - Macros are placed R0 or MY only, and the loop fields sit in
+       data bits 127:96.
+     - Sign-off timing with clock-pin slew at the 20 macros, and the
+       floorplan check of macro orientation (make floorplan-check).
+     - open: 61 ps at SS in flow run 4
+   * - R8
+     - serious
+     - Hold buffers inserted at the channel mouths landed on the nets
+       from the bank multiplexers to the macro pins, which are part
+       of the chain loop, and two of them used the loop's remaining
+       margin.
+     - Hold delay goes only ahead of the bank multiplexers. The
+       multiplexer-to-macro nets carry no hold cells.
+     - Flow run 5 after hold repair: worst setup slack +1.6 ps at the
+       slow corner over all paths, the chain loop included, worst
+       hold slack +10.6 ps at the fast corner, and none of its 1,912
+       hold cells on a multiplexer-to-macro net. The sign-off trial
+       on flow run 4 passed all 36 slack checks.
+     - closed, flow run 5
+   * - R9
+     - serious
+     - A miss flushed and stopped the chain, so fetch stood still for
+       the whole translator round trip, although fetch must continue
+       down the predicted chain.
+     - A miss does not stop fetch. Younger resolutions are looked up
+       and may miss (four requests at most) without training or
+       redirect. The answering fill flushes and redirects.
+     - Testbench run miss: fetch rate between miss_valid and the
+       fill, and a second miss request while the first is
+       outstanding. Case model_r9 of run cases.
+     - closed for the listed seed; see B2
+   * - R10
+     - moderate
+     - A resolution or a miss request could transfer on the edge
+       where reset took effect and be lost. A register read across a
+       core reset returned an acknowledge with read data 0 and then a
+       second acknowledge.
+     - The handshake outputs are gated by the reset synchroniser's
+       last stage. The core half of the register handshake is reset
+       by the register-port reset.
+     - Assertion a_reset_quiet of the testbench's port checks, and
+       testbench runs core_reset and reg_port (core reset at every
+       cycle from the rise of reg_ack to the fall of reg_req).
+     - closed
+   * - R11
+     - moderate
+     - Entries behind clock gates got no clock during the synchronous
+       reset, so their valid bits stayed unknown, and an indirect
+       resolution in the first cycle gave an unknown fetch_addr.
+     - Every clock gate's enable is forced on during reset.
+     - Four-state simulation (make xcheck) from unknown flip-flops
+       with a restart in the first res_ready cycle, and xcheck-
+       selftest, which fails on an RTL copy without the fetch valid
+       reset. The testbench's assertions a_known_outputs,
+       a_known_fetch and a_known_miss hold the same rule in every
+       run.
+     - closed
+   * - R12
+     - moderate
+     - A full fetch queue stopped the chain until a resolution
+       restarted it. Every long fetch stall then cost the back end's
+       latency, and the block hung when the next prediction was
+       already recorded.
+     - Full queues pause the chain, which resumes from its held
+       pointer.
+     - Testbench run stalls: random fetch_ready stalls, one longer
+       than the queue.
+     - closed
+   * - R13
+     - moderate
+     - Sixteen chains within 10% could not be built from about 15,700
+       clk flip-flops and fewer than 100 on reg_clk, because a chain
+       never mixes the clocks.
+     - Fifteen balanced clk chains, and the reg_clk chain on its own.
+     - Chain lengths in the floorplan and scan check (make floorplan-
+       check), and the scan shift simulation (make scan-shift)
+       through all 16 chains of flow run 6: 15 clk chains of 1,082 or
+       1,083 and a reg_clk chain of 63, no error. make scan-shift-
+       selftest fails on a swapped and on a cut chain.
+     - closed, flow run 6
+   * - R14
+     - moderate
+     - The outline arithmetic gave 63% utilisation instead of 66%,
+       and the channel fallback, a directory column at the right
+       edge, could not fit.
+     - Core of 43,118 um2 at the estimate. The channel width is
+       derived from the frozen outline and is at least 6 um, and the
+       fallback narrows the left column.
+     - Floorplan check (make floorplan-check) on the routed design of
+       flow run 5: band inside the core, channels of 7.2 um,
+       utilisation 66.06%.
+     - closed, flow run 5
+   * - R15
+     - moderate
+     - NAND5xp2 and NOR5xp2 (drive 0.2) are below half drive, but a
+       rule that named only xp25 and xp33 let them through.
+     - The list removes every cell below half drive, xp2 included.
+     - Cell-list audit (make audit) of the first synthesized netlist,
+       and make audit-selftest, which fails on the netlist in
+       tests/cases/audit_bad.v.
+     - closed
+   * - S1
+     - serious
+     - Block 5's target T misses, and on the wrong path block 6's
+       target U misses too. T's fill redirects fetch correctly, but
+       U's miss is then the oldest and holds back every later
+       redirect, and its fill finally redirects fetch to U, which the
+       program never reached. A restart during a miss leaves the same
+       stale redirect behind.
+     - Every flush and every restart makes the other outstanding
+       misses insert-only. Their fills write the table and neither
+       redirect nor hold back resolutions. A new miss on the same
+       address from a restart, or from a resolution that is not held
+       back by a redirecting miss, makes it redirecting again.
+     - Testbench run cases: the two-miss case with a fill and with a
+       restart, and model_case1.
+     - closed
+   * - S2
+     - serious
+     - Block A links to pointer P, which holds X at host address H1,
+       and the chain fetches X from H1. The translator then
+       invalidates X and inserts it again at H2, and the insert takes
+       the freed way P. A's exit resolves to X, the lookup hits at P,
+       the pointers agree, and the back end runs the old code at H1
+       without a redirect. A different block Y filled into P gives
+       the same result.
+     - A fill or invalidate write of P sets the stale bit of every
+       prediction of P, including a chain read in the same cycle. A
+       stale prediction never confirms, so the resolution redirects.
+     - Testbench run cases: the invalidate and reinsert case,
+       model_case2 and model_case2_timed (fill 0 to 2 cycles after
+       the chain read).
+     - closed
+   * - S3
+     - serious
+     - The held word is X's at pointer P, and X's write-back to P
+       waits behind two inserts to the same bank. The first insert
+       lets the held register move on to Q, the second replaces P
+       with Y, and the waiting write-back no longer matches the held
+       register. It then writes X's host address under Y's directory
+       entry, and every later hit on Y runs X's code.
+     - Every fill write to P cancels the waiting write-backs to P and
+       invalidates the words of P in D2, D3 and the held register.
+     - Testbench run cases: two records for the bank while the held
+       word's write-back waits, and model_case3.
+     - closed
+   * - S4
+     - serious
+     - When a prediction was right the back end heard nothing, and
+       when the target missed it heard nothing either, while fetch
+       went on down the wrong path until the translator answered. The
+       back end could therefore neither commit a correct block safely
+       nor tell that it must wait.
+     - A registered res_confirm pulse with res_confirm_seq for every
+       confirmed resolution. The back end commits only a redirect
+       block, or a block whose predecessor's resolution was confirmed
+       in the same epoch.
+     - Testbench run cases: the back end commits only on res_confirm,
+       a block after a miss is never confirmed, and model_case4.
+     - closed
+   * - S5
+     - serious
+     - A mispredicting resolution is followed one cycle later by a
+       restart to an interrupt handler. The mispredict flushes every
+       younger resolution in D0 to D3, the restart with them, and
+       fetch goes to the old target while the back end waits for the
+       handler. A restart during an outstanding miss was lost the
+       same way.
+     - A restart is exempt from the epoch check, from the discard by
+       an older flush and from the outstanding-miss rule. It makes
+       every miss insert-only when it is decided in D3 and flushes in
+       D4 after any older flush. Finding N1 remains for the back end.
+     - Testbench run cases: a restart one to three cycles behind a
+       mispredict, model_case5 and model_case5_miss.
+     - closed, N1 open
+   * - S6
+     - serious
+     - The directory valid bits are in SRAM, which reset does not
+       clear. An invalidate waiting in the fill buffer at a core
+       reset is lost with the buffer, its translation stays valid,
+       and a restart to that address fetches the invalidated code. At
+       power-up the valid bits are undefined, which a simulation with
+       zeroed memories does not show.
+     - After every core reset all 256 rows of the eight directory
+       macros, and of the data and exit-table macros too, are written
+       with zero in parallel. res_ready stays low and fill records
+       wait in the buffer for those 256 cycles.
+     - Testbench run cases: an invalidate lost in the fill buffer at
+       a core reset, a restart to its address that must miss, and
+       model_case6.
+     - closed
+
+3. Later findings
+=================
+
+The findings below came after the plan was fixed. The model checking of the
+protocol found M1, the testbench found B1 to B3, and writing the
+specification against the RTL found N1, which follows from the fix of S5. B1
+and B2 changed the plan's bank arbitration, so they are recorded here with
+the same care as the review's findings. N1 stays open until the interface
+states how the back end finds its restart's redirect block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 20 6
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - M1
+     - serious
+     - A resolution decided in the same cycle as an older resolution's miss
+       allocation saw no outstanding miss, so it confirmed or redirected a
+       block of the wrong path while the older miss was still to redirect.
+       The message model found it with the plan's flush and miss allocation
+       in D4.
+     - A redirecting miss allocated in a cycle holds back the resolution
+       decided in that cycle. The design allocates misses in D3, so the next
+       resolution reaches D3 a cycle later and sees the miss, and a D3
+       redirecting miss cancels a younger shadow redirect.
+     - Testbench run cases, model_m1_gap1 to model_m1_gap3 (second
+       resolution one to three cycles behind).
+     - closed
+   * - B1
+     - serious
+     - A trained 64-block loop whose blocks alternate banks ran at 0.786
+       chained blocks and lookups a cycle, against 0.995. With the demand
+       lookup first on a whole bank, each chain cycle lost to a lookup is a
+       fetch bubble, which comes back one loop later as a missing
+       resolution and costs a chain cycle again, so the bubbles never die
+       out.
+     - Data macros are arbitrated one by one and the chain reads only its
+       own way's macro. A lookup reads the bank's data macros in D1 when
+       they are free, else its hit way in D2, so neither side loses a cycle
+       to the other in the common case.
+     - Testbench run workload: 1.000 lookups and 1.000 chained blocks a
+       cycle, demand-hit latency 5 cycles.
+     - closed
+   * - B2
+     - moderate
+     - While a redirecting miss was outstanding, res_ready fell two cycles
+       in six and fetch slowed to 0.65 to 0.81 of its rate, because every
+       lookup in flight reserved a miss slot and lookups lost their bank to
+       a chain held at the 32-block limit.
+     - A lookup that already hit in D2 reserves no miss slot, and the
+       per-macro arbitration of B1 lets lookups and the chain share a bank.
+     - Testbench run miss, which requires 95% of the rate before the miss
+       (R9): 0.963 blocks a cycle between miss and fill with seed 3, 1.000
+       before. Seeds 10 and 11 give 0.949 and 0.919.
+     - open: other seeds below 95%
+   * - B3
+     - serious
+     - After an invalidate all, an indirect resolution was redirected from
+       a shadow-map entry of a removed translation. A lookup that read a row
+       before the 256-cycle walk reached it inserted the old translation
+       into the shadow map after the shadow map had been cleared at the
+       start of the operation.
+     - The fill unit notifies the shadow map in the last cycle of each
+       operation, so an earlier insert is cleared by it and an overlapping
+       lookup is stale and inserts nothing.
+     - Testbench runs random (seeds 1 to 60) and shadow, which repeats
+       invalidate all and invalidate context six times each under dispatch
+       traffic.
+     - closed
+   * - N1
+     - serious
+     - The back end sends the resolution of block 9, which mispredicts, and
+       one cycle later a restart to an interrupt handler. Block 9's flush is
+       decided first, and its redirect block reaches the empty fetch output
+       register, where the restart's flush cannot remove it. The back end
+       then receives two redirect blocks after its restart, block 9's target
+       first and the handler second, and no port tells them apart, because
+       the back end sees only host addresses. The fill of a redirecting miss
+       written just after the restart's transfer gives the same result. A
+       back end that takes the first redirect block for the handler's runs
+       and commits the old path.
+     - None yet. The message model assumes that a restart overrides from its
+       transfer edge, so that no older redirect block is offered after it.
+       The RTL could cancel older redirects and empty the fetch queue up to
+       its output register from the restart's transfer on, or the block
+       could report the restart's redirect sequence number.
+     - None yet. Planned: a restart one cycle behind a mispredict with an
+       empty fetch queue, judged by a back-end model that knows only host
+       addresses and the commit rule.
+     - open
+
+4. Changes to the ports
+=======================
+
+The fix of S4 adds two outputs to the resolution port, ``res_confirm`` and
+``res_confirm_seq``, which the plan's port list did not have. No other
+finding changes a port.

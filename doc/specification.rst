@@ -1,0 +1,1630 @@
+==============================================
+Kaleidoscope-TCF specification
+==============================================
+
+Kaleidoscope-TCF is the translation-cache fetch unit of one core of a
+binary-translation CPU. It finds the host translation of a resolved guest exit
+target, follows the predicted links between translations ahead of the back
+end, and sends the host instruction cache one block address a cycle. It is
+built as one flat level, ``tcf``, on ASAP7 at 1.05 GHz (952 ps) under the
+yield-approved cell list, with about 82,000 standard-cell instances and 20
+SRAM macros. The application processor holds eight of them, so the block's
+area counts eight times.
+
+This document refines the architecture plan into the design's specification.
+What is seen at the ports and registers is given in the Kaleidoscope-TCF
+interface specification and is not repeated here. Figures that come from a
+run name that run. Figures without a run are estimates from the plan or are
+derived by the arithmetic shown.
+
+1. Overview
+===========
+
+1.1 Function
+------------
+
+The back end sends one resolution for each block that it runs, in fetch
+order. The block looks up the resolved target in a table of 2,048
+translations (512 sets of four ways in two banks), compares the entry found
+with the one it predicted for the next block, and either confirms the
+prediction or flushes and redirects fetch. Between resolutions the chain
+follower walks the links stored with each translation and sends one block a
+cycle, so fetch runs ahead of the back end by up to 32 blocks. Targets that
+are not in the table go to the translator as miss requests, and the
+translator's records come back on a credit-based fill port.
+
+1.2 Data flow
+-------------
+
+A resolution enters the input queue and the demand pipeline
+(``tcf_lookup``). The pipeline hashes target and context to a set, searches
+the shadow map (``tcf_shadow``) for indirect exits, and asks the bank arbiter
+(``tcf_bank_arb``) of the target's bank for a slot. Each bank holds one
+directory macro and one data macro for each of its four ways. The tag compare
+gives the hit way and its data word, which the prediction check compares with
+the prediction queue (``tcf_pred_queue``).
+
+The chain follower (``tcf_chain``) reads the four data macros of one bank and
+one exit-table macro every cycle. It chooses an exit, and the chosen link's
+pointer goes straight back to the macros' address pins. Every block that it
+reads is written to the fetch output queue (``tcf_fetch_out``) and to the
+prediction queue. Call exits push onto the return stack
+(``tcf_return_stack``), return exits pop it, and the exit table
+(``tcf_exit_table``) decides between two links of low confidence.
+
+Misses leave through the miss unit (``tcf_miss``). Translator records enter
+the fill unit (``tcf_fill``), which chooses a way with the replacement state
+(``tcf_replace``) and writes directory and data. The register file
+(``tcf_regs``) sits in the core domain behind the request capture
+(``tcf_reg_port``) on ``reg_clk``.
+
+Two arrangements are taken from a known core design: separate directory and
+data arrays (A20 Core notes, Instruction cache unit), and a small fully
+associative shadow in front of the main table, replaced in least recently
+used order (A20 Core notes, about ERATS).
+
+1.3 Targets
+-----------
+
+The design targets are the customer's figures below. The sign-off command
+checks those that the sign-off limits hold, and the testbench and the
+project's scripts check the rest.
+
+================================== ==========================================
+Target                             Value
+================================== ==========================================
+Core clock ``clk``                 1.05 GHz (952 ps), mode ``func``
+Register clock ``reg_clk``         200 MHz, asynchronous to ``clk``
+Scan shift                         100 MHz on both clocks, mode ``shift``
+Corners                            SS 0.63 V 100 C, and FF for hold too
+Setup uncertainty                  30 ps on ``clk``, 150 ps on ``reg_clk``
+Hold uncertainty                   8 ps
+Demand lookups a cycle             at least 0.995 (workload run)
+Chained blocks a cycle             at least 0.995 (workload run)
+Demand hit to fetch address        at most 6 cycles without contention
+Shadow search with payload         one cycle
+Outline                            rectangle 2:1, 66% utilisation
+Routing layers                     signals M1 to M7, power M8 and M9
+Static IR drop                     3% per rail
+SLVT share                         at most 32% of instances
+================================== ==========================================
+
+2. Units
+========
+
+2.1 Unit list
+-------------
+
+The design is one module a file. The table below gives each unit's job and
+its share of the plan's estimate of 82,000 instances.
+
+======================== ===================================================== ========
+Unit                     Job                                                   Estimate
+======================== ===================================================== ========
+``tcf_lookup``           input queue, demand pipeline D0 to D5, hash, tag      8,000
+                         compare, prediction check, held source word, flush
+                         and redirect, training and write-back buffer
+``tcf_chain``            chain follower loop, exit choice, stack push and      5,000
+                         pop, fetch requests
+``tcf_shadow``           shadow map, ``SHADOW_ENTRIES`` entries of 72-bit key  36,000
+                         and 40-bit payload, tree pseudo-LRU
+``tcf_pred_queue``       32 predictions in fetch order with checkpoints        5,000
+``tcf_return_stack``     12 pairs of guest return address and host pointer     4,000
+``tcf_exit_table``       exit-table index hash, path history, training queue   2,500
+                         and the four exit-table macros
+``tcf_bank_arb``         slot arbitration and macro pin multiplexers           1,500
+``tcf_replace``          tree pseudo-LRU state of the 512 sets                 6,000
+``tcf_fill``             credits, four-record fill buffer, way choice, table   4,000
+                         clear, directory and data writes
+``tcf_miss``             four miss slots, duplicate suppression, miss output   2,500
+``tcf_fetch_out``        four-entry fetch queue with registered outputs        2,000
+``tcf_regs``             register file and counters in the core domain,        3,500
+                         estimate with ``tcf_reg_port``
+``tcf_reg_port``         request capture and acknowledge on ``reg_clk``        included
+wrappers                 the six wrappers below                                2,000
+======================== ===================================================== ========
+
+The top level ``tcf`` holds the port list, the reset synchronisers, the 16
+directory and data macros and the other units. Every macro, clock gate and
+synchroniser sits behind one of the wrappers below.
+
+==================== ========================================================
+Wrapper              Contents
+==================== ========================================================
+``tcf_sram_dir``     one ``fakeram_256x64`` directory macro
+``tcf_sram_data``    one ``fakeram_256x128`` data macro
+``tcf_sram_exit``    one ``fakeram7_256x32`` exit-table macro
+``tcf_clock_gate``   the kit's RVT integrated clock gate
+``tcf_sync``         two-stage synchroniser, one chain a bit
+``tcf_reset_sync``   two-stage reset synchroniser with a synchronous output
+==================== ========================================================
+
+2.2 Size parameter
+------------------
+
+The shadow map's entry count is the parameter ``SHADOW_ENTRIES`` of ``tcf``
+(64 planned, 16 to 80 accepted). Only the shadow map scales with it, and the
+throughput does not depend on it, since the shadow map serves indirect exits
+only. Synthesis of the complete RTL gave the counts below, each including the
+20 macros.
+
+============== =========== ==========
+Entries        Instances   Registers
+============== =========== ==========
+16             44,694      10,828
+64             66,125      16,302
+80             72,450      18,127
+============== =========== ==========
+
+Each entry costs about 434 instances, and the rest of the design about
+37,800. The estimate of 82,000 instances would need about 102 entries, which
+is beyond the accepted range, so the design takes the nearest accepted
+value, 80, as the default of ``SHADOW_ENTRIES``. Synthesis at 80 entries
+gives 73,203 instances (73,183 cells and 20 macros), 18,141 registers, 160
+clock gates and 9,873 um2 of cells. At 16 entries the block has 32% fewer instances than at 64, about
+the third that the requirements expect. Buffers, clock tree, hold and scan
+cells are added by layout. The layout figures in section 18 up to flow run
+7 were taken at 64 entries.
+
+3. Demand pipeline
+==================
+
+3.1 Stages
+----------
+
+A resolution is transferred at clock edge E0. The table below gives the work
+of each stage and the edges that bound it.
+
+===== ========= ==============================================================
+Stage Edges     Work
+===== ========= ==============================================================
+D0    at E0     head of the input queue, a register at the pins
+D1    E0 to E1  shadow map search (result registered at E1), directory
+                request, data request when the bank's data macros are free,
+                macro addresses captured at E1
+D2    E1 to E2  read of the bank's four directories (and data macros), tag
+                compare, word select or hit-way data read at E2, read of the
+                prediction entries of the resolved block and the next one,
+                shadow redirect enqueued at E2, all registered at E2
+D3    E2 to E3  start and epoch checks, prediction check, miss request,
+                confirm, flush and redirect, redirect block enqueued at E3,
+                training word built
+===== ========= ==============================================================
+
+The input queue is a ring of three places, D0 and two skid places. The set
+index is computed as a resolution enters the ring. ``res_ready`` is a
+register, high while fewer than three places will be taken after the edge
+and no table clear is running. Stages after D1 never stall,
+so a resolution that leaves D1 is decided in D3 two cycles later. The
+training write passes a stage register after D3 on its way to the write-back
+buffer.
+
+The redirect block of a demand hit enters the empty fetch output register at
+E3, so ``fetch_valid`` is high from E3 and the block can be taken at E4, four
+cycles after the resolution's transfer. A shadow redirect is one cycle
+earlier. The plan's stages D4 (flush) and D5 (fetch output register) are
+thereby merged into D3 and the output register. A lookup that waits in D0
+for its directory slot (section 5) adds its wait. The testbench counts from
+the transfer on the resolution port to the offer on the fetch port and has
+measured four to five cycles (``demand_hit_latency_cycles``), against the
+limit of six.
+
+3.2 Outcome of a resolution
+---------------------------
+
+A hit is fresh when no fill or invalidate has written its entry between the
+directory read and D3. The outcome is decided in D3 in the order below, and
+the first rule that applies is taken.
+
+1. Restart. ``res_restart`` is set. The resolution flushes and redirects
+   fetch to its target whatever the epoch, an older redirect still in
+   progress or an outstanding miss (section 3.4).
+2. Drop. No restart has been seen since the core reset, or the epoch field of
+   ``res_seq`` differs from the current epoch. The resolution is counted in
+   ``DROPPED`` and has no other effect. A resolution that is sure to be
+   dropped already in D0 takes no macro slot.
+3. Look up only. A redirecting miss is outstanding (section 9.2). The target
+   is looked up, and a miss sends an insert-only request. Nothing is
+   confirmed, trained or redirected.
+4. Confirm. The target has a fresh hit, a block with the next index of the
+   current epoch has been read, its pointer equals the hit pointer and it is
+   not stale. ``res_confirm`` pulses with ``res_confirm_seq`` equal to
+   ``res_seq``.
+5. Redirect. The target hits otherwise. Fetch is flushed and redirected to
+   the hit block. A hit that is not fresh redirects from the word it read,
+   trains nothing, inserts nothing into the shadow map and leaves the chain
+   stopped, so the next resolution finds no next block and redirects from
+   the table again.
+6. Miss. A redirecting miss request is sent, fetch goes on down the chain,
+   and nothing is trained.
+
+The prediction entries of the resolved block and of the next block are read
+in D2. A block that the chain reads in the D2 or D3 cycle counts as read for
+rule 4, and a fill write in those cycles marks it stale. Rules 4 and 5 train
+the resolved block (section 8) when the hit is fresh and the held source
+word is that block.
+
+An indirect resolution that hits in the shadow map redirects from the shadow
+payload in D2 with ``fetch_source`` 2, one stage before a table hit could. A
+flush or a redirecting miss of an older resolution in D3, or a fill flush, in
+the same cycle cancels it. When its table lookup then hits freshly in D3, the chain
+restarts at the table pointer. When the table misses, the lookup sends an
+insert-only request marked to restart the chain, and the chain stays stopped
+until that fill is written.
+
+3.3 Flush
+---------
+
+A flush has one of the sources below. At most one acts in a cycle.
+
+========================== ==================================================
+Source                     Where the flush acts
+========================== ==================================================
+demand redirect (rule 5)   D3, enqueue at E3
+restart (rule 1)           D3, enqueue at E3 when the target hits
+shadow redirect            D2, enqueue at E2
+fill of a redirecting miss its table write cycle
+========================== ==================================================
+
+A restart in D3 overrides the fill flush of the same cycle, and a D3 flush,
+a D3 redirecting miss or a fill flush cancels a younger shadow redirect in
+D2. A flush does the following in one cycle.
+
+* The epoch increments modulo 8.
+* The prediction queue empties and the fetch queue discards every block not
+  yet in its output register.
+* Every outstanding miss other than the one being answered becomes
+  insert-only. A miss allocated on the same edge keeps its own flags.
+* The return stack and the path history return to the checkpoint of the
+  resolved block, and the resolved exit's own push or pop is applied. The
+  fill of a redirecting miss restores the checkpoint saved with that miss. A
+  restart empties the stack and clears the history.
+* The redirect block is enqueued by the lookup pipeline with
+  ``fetch_redirect`` set, source demand (or shadow) and sequence number
+  {epoch, 0}. The fill of a redirecting miss builds it from the fill record.
+* The chain restarts at the redirect block's pointer. Its restart read is
+  launched in the flush cycle when the bank is free, or held until it is. The
+  restart read writes prediction entry 0 and is not fetched again, and the
+  blocks after it take indexes 1, 2 and so on.
+
+A fill flush discards the D3 decision of a resolution that is not a restart
+in the same cycle. Younger resolutions further back carry the old epoch and
+are dropped by the epoch check when they reach D3. A discarded or dropped
+resolution sends no confirm and no miss request and trains nothing.
+``DROPPED`` therefore counts every resolution other than a restart that is
+not processed.
+
+3.4 Restart
+-----------
+
+A restart is exempt from the epoch check, from the discard by an older flush
+and from the outstanding-miss rule. It flushes in D3 and makes every other
+miss insert-only. A restart that hits redirects fetch to the hit block with
+source demand. A restart that misses has no redirect block, stops the chain
+and sends a redirecting miss request. A restart sets ``STATUS`` bit 3, and
+after a core reset every resolution before the first restart is dropped.
+
+An older redirect that flushes before the restart reaches D3 still sends its
+redirect block. That block is discarded by the restart's flush if it is still
+in the fetch queue, but stays on offer if it has already reached the empty
+output register. One redirect block of an older resolution, or of the fill
+of a redirecting miss, can therefore be offered after the restart's transfer
+and before the restart's own. How the back end tells the two apart is an
+open point (design review record, finding N1).
+
+3.5 Stalls and demand rate
+--------------------------
+
+A resolution waits in D0 for its directory slot (section 5) and for free
+miss slots. It leaves D0 only while the free miss slots are at least the lookups in D1 that
+are not sure to be dropped, plus the lookups in D2 that missed, plus one. A
+miss in D3 therefore always finds a slot. With hits, two free slots keep one
+lookup a cycle, one free slot halves the rate, and with none the lookups
+stop until a fill frees a slot.
+
+When D0 waits, the skid places fill and ``res_ready`` falls, so no
+resolution is lost. While the table is cleared after a core reset,
+``res_ready`` is low.
+
+4. Chain follower
+=================
+
+4.1 Loop
+--------
+
+The chain follower is one loop a cycle with no flip-flop inside it. The
+pointer (bank, set, way) held in the input register of its own data macro
+reads that one macro, and the exit-table index held in an exit-table macro
+reads that macro. After the 218 ps access, the loop does the following in the
+same cycle.
+
+1. A multiplexer steered by the registered pointer selects the read data of
+   the pointer's macro among the eight.
+2. The exit choice (section 4.2) selects link 0, link 1 or the top of the
+   return stack.
+3. The next pointer selects, through the last multiplexer before the pins,
+   the address and enable of the one data macro that it names.
+4. The exit-table index of the next pointer and the path history selects one
+   exit-table macro and its row.
+
+The block read in a cycle is the block fetched from that cycle, so the chain
+sends one block a cycle. Each block goes to the fetch queue and to the
+prediction queue, with ``fetch_source`` 0 for a link and 3 for a return-stack
+pop. Only the link, kind and confidence fields take part in the loop. They
+sit in data bits 127:96, whose macro pins lie nearest the chain logic
+(section 14.2). Reading one macro instead of a bank's four leaves the other
+data macros free for lookups and write-backs in the same cycle.
+
+4.2 Exit choice
+---------------
+
+The weight of a link is {valid, confidence}, and the chain takes exit 1 when
+its weight is greater than exit 0's, else exit 0. When both links are below
+the threshold in ``CONTROL`` bits 1:0 (an invalid link counts as below), the
+exit table is enabled and its entry for the block matches, the most
+significant bit of the entry's counter chooses instead. A block reached from
+a block whose links were both below the threshold carries
+``fetch_low_confidence``. A block reached through the return stack never
+does.
+
+A chosen exit of kind call pushes the block's return link. A chosen exit of
+kind return takes the pointer at the top of the return stack in place of a
+link.
+
+4.3 Pause and stop
+------------------
+
+The chain pauses on a full prediction queue, on a lost macro slot and on a
+full fetch queue. It checks fetch-queue space in the cycle of its enqueue and
+reads the same block again when there is none. A pause keeps the next
+pointer in a held pointer register, and the chain resumes from it. A
+prediction entry freed in a cycle can take a new block in the next.
+
+The chain stops on an indirect exit, on a return exit with an empty stack or
+an invalid top link, and on a direct or call exit with an invalid link. A
+stopped chain waits for the next flush, or for the fill of a miss marked to
+restart it.
+
+4.4 Fetch output queue
+----------------------
+
+The fetch queue holds four blocks. Its outputs are registers, and a block in
+the output register stays there until it is taken, also across a flush. A
+redirect block enqueued in the cycle of its flush reaches ``fetch_valid`` in
+the next cycle when the queue is empty and the output register is free.
+``fetch_addr`` is ``REGION`` above the block's 32-bit host offset.
+
+5. Banks and arbitration
+========================
+
+Each bank's four directory macros serve one access a cycle together, and each
+data macro serves one access a cycle on its own. The two tables below give
+the order of priority for each.
+
+======== ============================================================
+Priority Directory macros of a bank
+======== ============================================================
+1        fill, invalidate or table clear (read or write)
+2        demand lookup in D1
+3        return-address lookup
+======== ============================================================
+
+======== ============================================================
+Priority Data macro
+======== ============================================================
+1        fill, invalidate or table clear (write)
+2        D2 read of a lookup's hit way
+3        link write-back
+4        chain read
+5        D1 read of a lookup's four ways
+======== ============================================================
+
+A demand lookup reads the four directories of its bank in D1. It reads the
+bank's four data macros in the same cycle only when none of them is taken,
+where a chain read of the same set counts as free because it serves the
+lookup too. Otherwise the lookup reads just its hit way's data macro at the
+end of D2, which no other request can take, and has the word in D3. A lookup
+therefore never waits for the chain, and the chain waits only for a fill, a
+D2 read or a write-back of its own macro.
+
+A lookup waits in D0 while a fill will write data on its bank in the next
+cycle, which the fill unit announces one cycle ahead, and while the lookup
+ahead of it reads a hit way of the same bank in D2. The return-address
+lookup reads directories only, after the demand lookup. The chain claims its
+macro whenever it has a candidate block, whether or not it then launches the
+read, so that the late launch stays off the grant logic, and a macro is then
+read needlessly in a cycle where the chain stops.
+
+The plan put the demand lookup first on a whole bank. Each chain cycle lost
+to a lookup is then a fetch bubble that comes back one loop later as a
+missing resolution and costs a chain cycle again, so the bubbles never die
+out, and the workload run measured 0.786 chained blocks a cycle. With the
+slots per data macro it measures 1.000 chained blocks and 1.000 lookups a
+cycle. A fill or a write-back is never delayed by a chain read, so the plan's
+bound of 16 cycles on that delay holds without an age counter.
+
+The chain's address and enable multiplexers are the last gates before the
+data macro pins. The nets from the multiplexers to the macro pins belong to
+the chain loop and carry no other logic and no hold cells (section 14.5).
+
+6. Memories
+===========
+
+6.1 Macros
+----------
+
+Every memory is a kit macro behind a wrapper. The macros are single-ported
+and have a 218 ps read access and a typical-only timing view, so every timing
+figure that rests on them is an estimate. The table below lists them.
+
+=========== ===================== ===== ========== =============== ==========
+Array       Macro                 Count Size (um)  Organisation    Word
+=========== ===================== ===== ========== =============== ==========
+directory   ``fakeram_256x64``    8     16.72 x 42 bank x way      64 bits
+data        ``fakeram_256x128``   8     16.72 x 84 bank x way      128 bits
+exit table  ``fakeram7_256x32``   4     8.36 x 42  index bits 9:8  32 bits
+=========== ===================== ===== ========== =============== ==========
+
+Writes are whole words. Link and confidence updates are therefore
+read-modify-write of a word that the lookup pipeline already holds (section
+8). Each macro has a behavioural model of its own, because the kit's model
+ORs a write into the old word. At a clock edge with enable and write enable
+high, the model writes the whole word and holds its read data. With write
+enable low, the read data shows the addressed word from that edge on. With
+enable low, the read data holds. The design uses read data only in the cycle
+after a read.
+
+6.2 Set index and tag
+---------------------
+
+The set index is the XOR of the eight nine-bit chunks of the 72-bit value
+{context, target}. Chunk k holds bits 9k+8 to 9k of that value, so chunk 0 is
+``target[8:0]`` and chunk 7 is {context, ``target[63]``}. Bit 8 of the index
+selects the bank, and bits 7:0 the set within the bank. The tag is
+``target[63:9]``. The index bits of the address follow from the set, the tag
+and the context, because ``target[8:0]`` equals the index XOR chunks 1 to 7.
+The tag with the context and the set therefore identifies the address
+exactly.
+
+6.3 Directory word
+------------------
+
+The directory word has the layout below.
+
+===== ============ =========================================================
+Bits  Field        Meaning
+===== ============ =========================================================
+63    valid        entry holds a translation
+62:55 context      guest context
+54:0  tag          guest address bits 63:9
+===== ============ =========================================================
+
+6.4 Data word
+-------------
+
+The data word has the layout below. Bit 95 is even parity over the other 127
+bits, so the XOR of all 128 bits of a correct word is 0. Parity is checked on
+every demand hit word in D3, and an error sets ``STATUS`` bit 1 and has no
+other effect.
+
+======== ============ ========================================================
+Bits     Field        Meaning
+======== ============ ========================================================
+127:126  kind1        kind of exit 1 (0 direct, 1 indirect, 2 call, 3 return)
+125:124  kind0        kind of exit 0
+123:110  link1        link of exit 1
+109:96   link0        link of exit 0
+95       parity       even parity
+94:52    spare        unused (bits 94:64 and 63:52)
+51:40    return link  return point of a call exit
+39:32    length       block length in 16-byte units
+31:0     host         host block offset
+======== ============ ========================================================
+
+A link has the layout below. Its pointer is bank, set and way, from the most
+significant bit down.
+
+===== ============ =========================================================
+Bits  Field        Meaning
+===== ============ =========================================================
+13    bank         bank of the target entry
+12:5  set          set within the bank
+4:3   way          way within the set
+2:1   confidence   link confidence, 0 to 3
+0     valid        link present
+===== ============ =========================================================
+
+A return link has the layout below.
+
+===== ============ =========================================================
+Bits  Field        Meaning
+===== ============ =========================================================
+11    bank         bank of the return entry
+10:3  set          set within the bank
+2:1   way          way within the set
+0     valid        return link present
+===== ============ =========================================================
+
+In the data word, link 0's pointer is bits 109:99, its confidence 98:97 and
+its valid bit 96. Link 1's pointer is bits 123:113, its confidence 112:111 and
+its valid bit 110. The return link's pointer is bits 51:41 and its valid bit
+40. The fill port's ``fill_link0``, ``fill_link1`` and ``fill_return_link``
+use the same layouts.
+
+The return link lies in bits 51:40 and not in 127:96. It takes no part in the
+next-pointer path, because a call pushes it into a stack register and the
+loop follows the call's own link.
+
+6.5 Exit-table word
+-------------------
+
+The exit table holds 1,024 words of 32 bits, each with two entries, so 2,048
+entries in all. An entry is found by an 11-bit index, whose bits 9:8 choose
+the macro, bits 7:0 the row and bit 10 the entry within the word. A word has
+the layout below.
+
+===== ============ =========================================================
+Bits  Field        Meaning
+===== ============ =========================================================
+31    valid        entry 1 valid
+30:18 partial tag  entry 1 partial tag, 13 bits
+17:16 counter      entry 1 exit counter, 2 bits
+15    valid        entry 0 valid
+14:2  partial tag  entry 0 partial tag, 13 bits
+1:0   counter      entry 0 exit counter, 2 bits
+===== ============ =========================================================
+
+7. Prediction state
+===================
+
+7.1 Prediction queue
+--------------------
+
+The prediction queue holds 32 entries, one for each fetch index. An entry
+holds the block's pointer, a stale bit, a checkpoint and the exit-table use
+of the block, as below.
+
+===================== ===== ==================================================
+Field                 Bits  Contents
+===================== ===== ==================================================
+pointer               11    bank, set and way of the block
+stale                 1     entry written by a fill or invalidate since read
+history               13    path history before the block's own exit
+stack top             4     return-stack top index
+stack count           4     return-stack entries in use
+stack link            12    return link of the top entry
+exit-table use        25    used flag, 11-bit index, 13-bit partial tag
+===================== ===== ==================================================
+
+An entry is written when the chain reads a block or a redirect sends one,
+and is freed when that block's resolution is processed. With 32 entries
+outstanding the chain pauses.
+
+Every fill or invalidate write of pointer P sets the stale bit of every valid
+entry with pointer P. A write report names one set and one bit for each of
+the eight macros, so a table walk marks every pointer that it writes. A block
+that the chain reads in the cycle of the write is entered with its stale bit
+set. A stale entry never confirms, so the resolution of the block before it
+redirects (section 9.5).
+
+7.2 Return stack
+----------------
+
+The return stack holds 12 pairs of guest return address and host pointer, in
+a circular buffer. A call exit chosen by the chain pushes the block's return
+link, and a push onto a full stack overwrites the oldest entry. A return exit
+chosen by the chain pops the top pointer, and a pop of an empty stack is
+ignored. The guest return address of an entry is written when its call
+resolution confirms or misses, as the calling block's guest address plus
+``res_return_offset``. A redirect writes it through the restore push of
+section 3.3.
+
+A flush restores the top index, the count and the top entry's link from the
+checkpoint, and then applies the resolved exit's own push (the held word's
+return link, with the guest return address) or pop.
+
+7.3 Exit table and path history
+-------------------------------
+
+The path history holds 13 bits. It shifts left by one bit and takes in the
+chosen exit of every block that the chain reads, the restart read included, and a flush restores
+it to {checkpoint history, resolved exit}. The exit-table index of a block is
+its pointer XOR history bits 10:0, and its partial tag is {history bits
+12:11, pointer}.
+
+The exit table is trained at resolution when the block had both links below
+the threshold and the table was enabled. With a matching tag the counter
+moves one step toward ``res_exit``, saturating at 0 and 3. Otherwise a new
+entry is written, with counter 2 for exit 1 and 1 for exit 0. Training
+requests wait in a queue of two, and a request that finds it full is
+dropped. The queue reads, modifies and writes a word in cycles where the
+chain does not read that macro.
+
+7.4 Shadow map
+--------------
+
+The shadow map holds ``SHADOW_ENTRIES`` entries in flip-flops, each a 72-bit
+key {context, target}, a 40-bit payload {length, host} and a valid bit. Every
+indirect resolution searches it in D1 from the D0 registers, and the hit and
+payload are registered at E1. The search and the payload select form one
+cycle. A hit touches the entry in a tree pseudo-LRU. For a count that is not
+a power of two, tree nodes whose right subtree holds no entry always point
+left.
+
+An indirect resolution that has a fresh hit in the main table inserts its
+target, or updates the entry that holds it. The fill unit notifies the shadow
+map in the last cycle of each fill operation, which is its last table write
+or the compare of an invalidate address that finds nothing. An insert
+updates a present entry of the same target and context, and the invalidate
+operations clear the matching entries (address and context, context, or
+all). A lookup that read a row before the operation wrote it inserts before
+the notification and is cleared by it, and one whose read overlaps the write
+is stale and inserts nothing, so no shadow entry outlives its invalidate.
+
+The write port takes one operation a cycle. An operation presented in cycle t
+is written at edge t+2, and a search whose key register loads at t+2 or later
+sees it. Fill operations go before a waiting insert, an invalidate wins over
+an update in the same cycle, and a fill operation that covers the insert's
+key cancels the insert, because the fill carries the newer state. An insert
+chooses the entry that already holds the key, else the lowest invalid entry,
+else the pseudo-LRU victim. With ``CONTROL`` bit 3 clear the search never
+hits. Each entry sits behind its own clock gate.
+
+7.5 Replacement state
+---------------------
+
+Each of the 512 sets has a three-bit tree pseudo-LRU in flip-flops: a root
+bit and one bit for each pair of ways. A bit of 1 points the victim to the
+right, to ways 2 and 3 for the root and to the odd way for a pair bit, so the
+victim is way {root, pair bit of that half}. A touch of way w sets the root
+to the inverse of bit 1 of w and the pair bit of w's half to the inverse of
+bit 0 of w, so that both point away from w. Reset clears every bit, and the
+first victim of a set is way 0. The sets stand in 32 groups of 16, each
+behind its own clock gate.
+
+Every fresh hit touches its way, whether the resolution confirms, redirects,
+looks up only or restarts, and so does the table result of a shadow
+redirect. A fill insert touches the written way and takes the update port
+first. The victim is read one cycle ahead of the insert's compare.
+
+8. Training
+===========
+
+8.1 Held source word
+--------------------
+
+Link training needs the whole data word of the block whose exit resolves,
+because the macros have no write mask. The held source word register holds
+that word (128 bits) with its pointer, guest address, context, sequence
+number and a valid bit. It is loaded from each accepted hit's data word in
+D3, or from the fill record that answers a redirecting miss. Its sequence
+number is ``res_seq`` plus one after a confirm, {new epoch, 0} after a
+demand or fill flush, and {epoch, 0} when the table result of a shadow
+redirect loads the word. A resolution trains only when its ``res_seq`` equals the held
+sequence number and its hit is fresh.
+
+Every register that holds a table word (the D2 hit word, the held source word
+and the return-link word) takes the newest pending write to its pointer, from
+the write-back buffer or from the write made in that cycle, so a write-back
+never undoes an earlier one. A fill write to its pointer invalidates it, and
+the training is dropped.
+
+8.2 Links and confidence
+------------------------
+
+Training sets link ``res_exit`` to the hit pointer. Its confidence goes up by
+one, saturating at 3, when the pointer was already equal, and is set to 1 with
+a new pointer. The exit's kind takes ``res_kind``. A write-back is requested
+only when the link or the kind changes, and the new word is also the held
+word for the next resolution of the same block. A one-block loop at one
+resolution a cycle therefore reaches confidence 3 after three correct
+resolutions.
+
+8.3 Return links
+----------------
+
+A call resolution whose held word is the calling block starts a
+return-address lookup of the held block's guest address plus
+``res_return_offset``. One such lookup runs at a time, in a directory slot
+of its bank below demand, and a call that finds it busy trains no return
+link. A hit writes the found pointer into the calling
+block's return link, in a cycle without other training. It also writes the
+pointer into the stack entry pushed for the call, when that entry's guest
+return address equals the looked-up address.
+
+8.4 Write-back buffer
+---------------------
+
+Write-backs wait for a macro slot in a first-in first-out buffer of two
+entries. A new write to a pointer already in the buffer merges into its
+entry, and a write that finds the buffer full is dropped, since training
+only improves prediction. A write-back uses only the data macro of its way.
+Every fill write to pointer P cancels the waiting write-backs to P and marks
+the words of pointer P in D2, in D3 and in the held register as unfit for
+training. A fill that replaces a block therefore never meets an older
+whole-word write of that block's previous contents.
+
+9. Misses and fills
+===================
+
+9.1 Miss slots
+--------------
+
+The miss unit has four slots, each with target, context, tag, a redirecting
+flag, a chain-restart flag, an outstanding flag and a request-pending flag. A
+slot that is not redirecting is insert-only. A miss takes the lowest free slot, and pending requests
+go out lowest slot first through a registered output. The tag is
+{generation (6 bits), slot (2 bits)}, and a slot's generation increments at
+each allocation and is cleared by the core reset. A miss on a target and
+context that a slot already holds sends no new request, unless that slot is
+answered in the same cycle. At most one slot is redirecting. A request is
+loaded only into an empty output register, so back-to-back requests are one
+cycle apart.
+
+9.2 Insert-only misses
+----------------------
+
+Every flush and every restart makes each outstanding miss other than the one
+being answered insert-only. The fill of an insert-only miss is written to the
+table but neither redirects fetch nor holds back later resolutions. A
+duplicate miss from a restart or from a resolution of rule 6 makes the slot
+redirecting again. A miss sent while a redirecting miss is outstanding is
+insert-only from the start.
+
+The fill that answers the redirecting miss flushes and redirects fetch to the
+filled block with ``fetch_source`` 1. Its redirect block and the held source
+word come from the fill record. The fill of a miss marked to restart the
+chain (section 3.2) restarts the chain at the filled pointer, without a
+redirect block, when no flush came in between.
+
+9.3 Fill buffer and credits
+---------------------------
+
+The fill buffer holds four records. The block returns their four credits with
+one pulse in each of the first four cycles out of the core reset, the first
+in the first cycle, and one credit in the cycle after each operation's last
+write. It counts the credits that the translator holds, and a record that
+arrives while that count is 0 is dropped and sets ``STATUS`` bit 0. A fill
+answers a miss only when its operation is insert, its tag, guest address and
+context all equal the slot's, and the slot's request has been sent.
+
+9.4 Fill operations
+-------------------
+
+The fill unit takes one record at a time from its buffer. The table below
+gives each operation's table accesses.
+
+===================== =======================================================
+Operation             Table accesses
+===================== =======================================================
+insert                read the set's four directory words, compare, write
+                      directory and data of the chosen way (three cycles)
+invalidate address    read the set, compare, write the matching way's
+                      directory word (or none)
+invalidate context    for each of the 256 rows, read both banks and write the
+                      invalid word to matching ways (one cycle for a row
+                      without a match, two with one, so 256 to 512 cycles)
+invalidate all        write the invalid word to every row of both banks
+                      (256 cycles)
+===================== =======================================================
+
+An insert chooses the way with the same tag and context, else the lowest
+invalid way, else the pseudo-LRU victim. The data word is built from the
+record with its parity. Every write of pointer P is reported to the lookup
+pipeline (held word and write-back cancel), to the prediction queue (stale
+bits) and to the replacement state (update on insert). The write report
+leaves the fill unit through a register. The shadow map is notified in the
+operation's last cycle (section 7.4). Records behind a walk wait for it.
+Before a row without a match took one cycle, the testbench saw an
+invalidate context take about 770 cycles under traffic, while fetch ran down
+a wrong path behind a waiting answer.
+
+9.5 Stale marking
+-----------------
+
+A prediction is a pointer, and the pointer compare cannot see that an entry
+was rewritten after the block was read from it. The stale bit of section 7.1
+covers that case. A resolution whose next prediction is stale redirects, even
+when the pointers are equal, so the back end never commits a translation
+that was replaced after it was fetched.
+
+9.6 Confirm output and commit rule
+----------------------------------
+
+``res_confirm`` is a registered one-cycle pulse for each resolution of rule
+4, with ``res_confirm_seq`` equal to its ``res_seq``. The back end may commit
+a block only when it is a redirect block, or when the resolution of the block
+sent just before it in the same epoch has been confirmed. A miss never
+confirms, so a block fetched behind a miss is never committed, and the path
+continues from the redirect block of the answering fill.
+
+9.7 Table clear after reset
+---------------------------
+
+The macros are not reset, and their contents are undefined at power-up.
+After every core reset the fill unit writes zero to all 256 rows of all 20
+macros in parallel, which takes 256 cycles. Valid bits, links and exit-table
+counters then start at 0, and no word is unknown in a four-state simulation.
+During the clear ``res_ready`` is low, ``STATUS`` bit 2 is set, and fill
+records are accepted into the buffer but wait. An invalidate that was waiting
+in the buffer when the reset came is lost with the buffer, and the clear
+removes the translation that it named.
+
+10. Registers
+=============
+
+The register map, access types and reset values are given in the interface
+specification, section 3.6. The fields drive the units as follows.
+
+===================== ======================================================
+Field                 Used by
+===================== ======================================================
+``CONTROL`` bits 1:0  chain exit choice, threshold
+``CONTROL`` bit 2     chain exit choice, exit table enable
+``CONTROL`` bit 3     shadow map search enable
+``REGION``            fetch output, bits 43:32 of ``fetch_addr``
+``STATUS``            fill unit (overrun, clear busy), lookup (parity,
+                      started)
+counters              lookup (dropped, redirects, shadow), miss unit
+===================== ======================================================
+
+A write to ``CONTROL`` or ``REGION`` takes effect for blocks sent after its
+acknowledge. The counters are 32 bits and wrap. No register has a writable
+bit above bit 11, so only ``reg_wdata`` bits 11:0 cross into the core.
+
+The input bits below are not read by the design, for the reasons given.
+
+======================== ===================================================
+Input bits               Reason
+======================== ===================================================
+``fill_reserved[25:0]``  reserved for the translator, to fill the 192-bit
+                         record
+``reg_wdata[31:12]``     no register holds a writable bit there
+``scan_in[15:0]``        connected when the scan chains are stitched
+======================== ===================================================
+
+11. Clocks, resets and crossings
+================================
+
+11.1 Clocks and modes
+---------------------
+
+``clk`` drives all logic but the register-port capture, which runs on
+``reg_clk``. The two clocks are asynchronous. In mode ``func``, ``clk`` has a
+952 ps period and ``reg_clk`` 5.0 ns. In mode ``shift``, ``scan_en`` is held
+at 1 and both clocks run at 10 ns. The block has no divided or generated
+clock.
+
+11.2 Register-port crossing
+---------------------------
+
+``tcf_reg_port`` captures a request on ``reg_clk`` and holds its write flag,
+address and write data bits 11:0. The request level crosses into ``clk``
+through a two-stage synchroniser inside ``tcf_regs``, and the held words cross
+as data qualified by it. The core's acknowledge level crosses back through a
+two-stage synchroniser on ``reg_clk``. The read data is stable in the core
+from the rise of its acknowledge and is registered on ``reg_clk`` when the
+synchronised acknowledge arrives. ``reg_ack`` falls only after the core has
+dropped its own acknowledge, so the next request never meets an old one. The
+held data paths are bounded by a maximum delay in the constraints, not cut.
+
+11.3 Core reset alone
+---------------------
+
+``rst_n`` enters only ``tcf_reset_sync``, two flip-flops on ``clk`` without a
+reset pin, whose inverted last stage is the active-high synchronous reset of
+the core. Reset takes effect two edges after ``rst_n`` falls and ends two
+edges after it rises. ``res_ready``, ``fetch_valid``, ``miss_valid``,
+``fill_credit`` and ``res_confirm`` are gated by the synchroniser's last
+stage, so no transfer completes on the edge where reset takes effect. The
+core logic takes its reset from one more register behind the synchroniser,
+one cycle later at both ends, which keeps the large reset tree off the port
+paths. Every flip-flop uses the reset synchronously, because ASAP7 has no
+scan flip-flop with an asynchronous reset. Every
+clock gate's enable is forced on during reset, so that gated state is cleared
+too.
+
+A core reset clears the fetch, miss, prediction, return stack, exit-table
+control, shadow map, replacement and fill-buffer state, the epoch, the
+counters and the core-domain registers. The table clear of section 9.7
+follows it. The core-side half of the register handshake is reset by the
+register-port reset, not by the core reset, so a core reset never cuts a
+register transfer in half. A register request raised during a core reset
+waits unacknowledged until the core leaves reset.
+
+The translator's end of the fill link must be reset with the core and
+released no later than the block's own release. The four credits then return
+in the first four cycles, of which the reset values of the credit logic
+cover the first two, and a record may follow each credit pulse, also during
+the table clear.
+
+11.4 Register-port reset alone
+------------------------------
+
+``reg_rst_n`` enters a reset synchroniser on ``reg_clk`` and a second one on
+``clk``. It resets the request capture and the core-side half of the
+handshake. ``reg_ack`` is low from the edge on which the register-port reset
+takes effect. While the register domain alone is in reset, requests are
+ignored, and the core keeps running with its register contents unchanged.
+The first request after the release is served normally.
+
+11.5 Both resets
+----------------
+
+The two resets are independent. When both are asserted, each domain behaves
+as under its own reset, and the release order is free. No port takes a
+transfer while the logic behind it is in reset. A fill record that arrives
+while the core is in reset is not taken, and ``fetch_ready`` and
+``miss_ready`` have no effect while the matching valid outputs are held low.
+
+11.6 Clock gates
+----------------
+
+Clock gates are placed through ``tcf_clock_gate`` on the shadow map entries,
+the prediction queue entries, the return stack, the fill buffer and the
+replacement state groups. The wrapper holds the kit's RVT integrated clock
+gate, with its test enable on ``scan_en``. No gate is placed in the chain
+loop. The first synthesis holds 144 clock gates.
+
+12. Scan
+========
+
+Every flip-flop is a muxed-scan cell, swapped in after the floorplan and
+stitched by location after the first global placement. The ``clk``
+flip-flops form chains 0 to 14, whose lengths differ by at most 10%, and the
+``reg_clk`` flip-flops form chain 15 on their own, from ``scan_in[15]`` to
+``scan_out[15]``. A chain never mixes the two clocks and never ends on a
+synchroniser's first stage. The scan flip-flop of the kit inverts from scan
+input to output, so a chain of N cells inverts N times. The scan ports are
+declared in the RTL with ``scan_out`` tied low and are listed as inserted in
+the sign-off configuration. Flow run 6, at 64 shadow entries, stitched 15
+``clk`` chains of 1,082 or 1,083 cells and a ``reg_clk`` chain of 63, so one
+full shift takes about 10.8 us at 10 ns. The chains are ordered again by
+clock leaf after the clock tree, which cut the hold buffers on scan inputs
+from 4,429 to about 600.
+
+13. Cell list and threshold voltage
+===================================
+
+The approved cell list is derived by a script from the installed Liberty at
+build time. It removes the cells below.
+
+* Every cell below half drive, which is the xp2, xp25 and xp33 cells.
+* Every AOI and OAI cell with two or more three-input terms, and the AO and
+  OA cells built on them (for example AOI33, AOI333, OA331 and AO332).
+* Every SLVT sequential cell, clock gates included.
+
+The script removes 180 cells by these rules. The don't-use list also holds
+the six flip-flops that have no scan twin, so that every flip-flop can be
+swapped, and synthesis alone also avoids the 16 scan flip-flops, which the
+layout uses. The list is applied in synthesis, scan insertion, clock tree,
+repair and ECO. An audit of every netlist and database against it is a
+hand-off view.
+
+Flip-flops and clock gates are LVT or RVT. SLVT combinational cells are used
+on the chain loop and the shadow search only. Their share must stay at most
+32% of instances, with a working target of 28% (22,960 of 82,000). The first
+synthesis used SLVT for 1.0% of its instances, and the routed design of flow
+run 5 for 14.9%.
+
+14. Floorplan
+=============
+
+14.1 Outline and utilisation
+----------------------------
+
+Utilisation is the standard-cell area of the routed database (tap, tree and
+repair cells included, filler and decap excluded) plus the macro area, over
+the core area. The macro area follows from the macro sizes.
+
+============= ===== =============== ============
+Macro         Count Area each (um2) Total (um2)
+============= ===== =============== ============
+directory     8     702.24          5,617.92
+data          8     1,404.48        11,235.84
+exit table    4     351.12          1,404.48
+all           20                    18,258.24
+============= ===== =============== ============
+
+With the plan's estimate of 10,200 um2 of mapped cells, the core at 66% is
+(10,200 + 18,258) / 0.66 = 43,118 um2. A 2:1 rectangle of that area is
+293.66 x 146.83 um. The first synthesis at 64 entries maps 8,452 um2 of
+cells, before scan, tree and repair cells.
+
+Until the outline is fixed, the floorplan script sizes it from the netlist.
+It counts every flip-flop at the size of its scan twin, adds 13% for tap,
+port buffer, tree and repair cells, divides by 0.66 and rounds the core
+height up to a whole number of 0.27 um rows. The 13% is the growth from the
+scan netlist to the routed design in flow run 5, 9,805 um2 to 11,089 um2;
+flow run 6 had reserved 8% and reached 67.1%. The core is twice as wide as it
+is high, and the die adds a margin of 2.16 um on each side, which puts the
+core's lower edge on both the row grid and the macros' 0.048 um M4 pin
+grid. The outline is fixed at RTL freeze from the routed
+area of the first full pass and entered in the limits as a goal on die area.
+Flow run 1, on a netlist of 62,900 cells, gave a core of 298.08
+x 149.04 um (69 steps of 2.16 um), a left column of 30.3 um and channels of
+7.2 um.
+
+14.2 Macro band
+---------------
+
+All 20 macros sit in one band along the bottom edge, 84 um high, flush with
+the core edge, to the right of a logic column of 30 um on the left. From left
+to right the band holds bank 0's directories (two columns of two), bank 0's
+four data macros, the exit table (two columns of two), bank 1's four data
+macros and bank 1's directories (two columns of two). That is 14 columns, and
+their width is 12 x 16.72 + 2 x 8.36 = 217.36 um. The band is 84 um high
+because one data macro and two stacked directory or exit-table macros are
+each 84 um high.
+
+The columns stand in seven pairs. The left column of a pair is placed MY and
+the right one R0, so their pin edges face a common channel, and the pinless
+edges of neighbouring pairs abut. The channel width follows as::
+
+   channel = (core width - left column - 217.36) / 7
+
+It must be at least 6 um. The floorplan script rounds it down to the M5
+pitch of 0.048 um, and the left column takes the remainder. At the estimate
+the channel is (293.66 - 30 - 217.36) / 7 = 6.61 um. The channels hold at
+least 6 um while the core is at least 30 + 217.36 + 42 = 289.36 um wide,
+which at 2:1 and 66% means at least 9,372 um2 of standard cells. A smaller
+design narrows the left column, down to 14 um at the least, and the fill,
+miss and register logic then move above the band at the left edge. The table
+below gives the channel for other cell areas, from the same formula.
+
+=================== ============ ============
+Cell area (um2)     Core (um)    Channel (um)
+=================== ============ ============
+9,372               289.36       6.00
+10,200 (estimate)   293.66       6.61
+12,000              302.80       7.92
+14,000              312.65       9.33
+=================== ============ ============
+
+At the estimate the pairs lie at the x positions below, measured from the
+core's left edge.
+
+==== ============================== ================= =================
+Pair Columns                        x (um)            Channel (um)
+==== ============================== ================= =================
+1    bank 0 directories             30.00 to 70.05    46.72 to 53.33
+2    bank 0 data, ways 0 and 1      70.05 to 110.11   86.77 to 93.39
+3    bank 0 data, ways 2 and 3      110.11 to 150.16  126.83 to 133.44
+4    exit table                     150.16 to 173.50  158.52 to 165.14
+5    bank 1 data, ways 0 and 1      173.50 to 213.55  190.22 to 196.83
+6    bank 1 data, ways 2 and 3      213.55 to 253.60  230.27 to 236.88
+7    bank 1 directories             253.60 to 293.66  270.32 to 276.94
+==== ============================== ================= =================
+
+The macros keep the vertical order of their pins (R0 and MY only). Every pin
+is on the macro's side edge on M4. In a data macro the address, enable, write
+enable and clock pins lie 78.4 to 83.6 um above the band's bottom, within
+5.6 um of its top edge, and read data bits 127:96 lie 27.7 to 36.6 um above
+the bottom. In the upper directory macros the control pins lie within 3.8 um
+of the top edge, and in the upper exit-table macros within 6.6 um. The lower
+directory and exit-table macros have them 42.3 to 48.6 um below the top
+edge. The macros keep a halo of 2 um.
+
+14.3 Placement of the units
+---------------------------
+
+The chain follower sits above the exit table, in the middle of the band, so
+the two banks' data macros are at equal distance. The farthest data channel
+(pairs 2 and 6) is 71.8 um from the exit-table channel. A loop path from the
+farthest read-data pin up to the chain logic and back to the address pins
+runs about 72 + 50 um out and 72 + 5 um back, about 200 um of wire. The
+demand pipeline of each bank sits above that bank's macros. The shadow map
+sits below the resolution pins in the left half of the top edge, and the
+fetch output queue below the fetch pins in the right half. The fill, miss and
+register logic sit in the left column.
+
+All seven channels are narrower than the 14 um that tapped rows beside a
+macro need, so each carries a placement blockage and serves routing only.
+Tap cells stand every 25 um in the rows. The area left for standard cells is
+the core less the band, 43,118 - 263.66 x 84 = 20,971 um2 at the estimate,
+so placement density there is about 49% while utilisation is 66%.
+
+14.4 Pins
+---------
+
+The pins are placed by edge as below, on M4 on the left edge and on M5 on the
+top and bottom edges. The counts follow from the port list.
+
+====== ====================================================== =====
+Edge   Ports                                                  Pins
+====== ====================================================== =====
+top    resolution (107) left half, fetch (66) right half      173
+left   translator fill (194), miss request (82)               276
+bottom register port (79), ``clk``, ``rst_n``, ``reg_clk``,   116
+       ``reg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+====== ====================================================== =====
+
+On the left edge the 276 pins need a pitch of 0.53 um over 146.83 um. On the
+bottom edge the band covers everything right of the left column, so the 116
+pins stand within its 30 um less the 2 um macro halo, a pitch of 0.24 um, or
+five M5 tracks.
+
+14.5 Hold rule at the macros
+----------------------------
+
+Hold delay for macro inputs goes only on the flip-flop-launched inputs of each
+bank's address, enable and write-data multiplexers. The nets from those
+multiplexers to the macro pins are part of the chain loop and carry no hold
+cells.
+
+14.6 Power grid and IR drop
+---------------------------
+
+The grid uses the layers below, with the block's power pins on M9.
+
+===== ========================================== ==========================
+Layer Shape                                      Pitch
+===== ========================================== ==========================
+M1    rails under the cell rows, 0.018 um        row pitch, 0.27 um
+M2    rails over the M1 rails, 0.018 um          row pitch, 0.27 um
+M5    straps, 0.12 um                            5.4 um
+M6    straps, 0.288 um                           5.4 um
+M8    mesh, 1.6 um                               21.6 um
+M9    mesh and pins, 1.6 um                      21.6 um
+===== ========================================== ==========================
+
+Each M8 strap is centred on an M6 strap of its own net, so M7 holds only the
+via stacks between M6 and M8 and stays free for signals. The macros' supply
+pins are M4 bars across the macro, on which the M5 straps land. Signals route
+on M1 to M7.
+
+The static IR drop limit is 3% of 0.63 V, 18.9 mV on each rail, measured from
+the M9 pins. The macros' power for the analysis is 8 x 2.0 + 8 x 3.5 + 4 x 1.2
+= 48.8 mW (customer estimates), and the standard cells take the activity of
+the workload run.
+
+15. Timing budgets
+==================
+
+The budgets below are at the slow corner with 5% OCV and 30 ps setup
+uncertainty, and with a 10% derate on the typical-only macro views (access
+218 ps to 240 ps, setup 50 ps to 55 ps).
+
+================================ ================================== ======= ========
+Path                             Arithmetic (ps)                    Budget  Planned
+================================ ================================== ======= ========
+chain loop, macro output to      952 - 30 - 240 - 55 - 20 (macro    607     450
+macro address                    clock skew)
+shadow search, key register to   952 - 30 - 110 (scan flip-flop     812     550
+payload register                 clock to output and setup)
+macro output to D2 register      952 - 30 - 240, less setup         682
+``res_*`` inputs and outputs     952 - 475 - 30                     447
+``fetch_*`` inputs and outputs   952 - 380 - 30                     542
+``fill_*`` and ``miss_*``        952 - 430 - 30                     492
+register port on ``reg_clk``     5000 - 2500 - 150                  2,350
+================================ ================================== ======= ========
+
+The chain loop keeps 157 ps of margin over its planned 450 ps of logic and
+wire with OCV and no hold cells, and the shadow search 262 ps. A synthesis
+trial of the 64-entry shadow map reached 532 ps from register to register
+input (about 460 ps of logic) when pushed with a 600 ps clock, inside the
+planned 550 ps. Each port path is planned as one buffer and the port
+register. Placed timing at the slow corner, with scan flip-flops, clock
+gates, OCV and uncertainty in, must be within 5% of the period (48 ps)
+before routing starts. The clock-pin slew at every macro must stay at or
+below 60 ps.
+
+16. Protocol models
+===================
+
+16.1 Models
+-----------
+
+The resolution, miss and fill protocol and the bank pipeline are
+model-checked in Murphi at the smallest size at which requests collide.
+``make model`` builds both models with the rumur model checker, compiles the
+generated C with ``-O2 -mcx16`` and runs each with two threads and a limit
+of 300 s, outside CI. Each model holds every rule of this specification as a
+switch. The models as specified must pass with their whole state space
+explored, and each variant with one rule switched off must fail with the
+counterexample named for it, which shows that the check can fail. The run
+ends with a line of passed and failed counts.
+
+The message model holds two guest blocks of one context that hash to one set
+of two ways, two versions of each translation, epochs modulo 2, fetch indexes
+modulo 3, two predictions, one uncommitted block in the back end and one
+discarded block that it may still resolve, two resolutions in D0 to D3 and
+one in D4, two miss slots, two credits, one record that the translator sends
+unasked, one core reset and one interrupt. A message that a state does not
+expect is an assertion.
+
+The pipeline model steps one bank cycle by cycle, one rule firing per clock
+edge with that cycle's inputs, with one set of two ways, two guests, fill
+contents modulo 2, a fill buffer of one, a write-back buffer of two and one
+prediction plus the chain read in flight. It arbitrates each edge in the
+plan's order and models the stalls that the plan states: the demand lookup
+waits in D1 for its slot, the chain pauses on a lost slot or a full
+prediction queue, and write-backs wait in their buffer.
+
+16.2 Properties
+---------------
+
+The message model checks the four properties below.
+
+* Ownership: at most one miss redirects, and it was made by a resolution of
+  the committed path.
+* Data: every committed block is the translation that the translator's map
+  held for the resolved target when the block applied its records, as seen
+  by the lookup in D3. No stale pointer is taken as a right prediction.
+* Order: the back end commits a redirect block on receipt and the next block
+  on ``res_confirm``, and each committed block's guest address equals the
+  target of the previous committed resolution, or the restart target.
+* Deadlock: credits are conserved (credits held, records in the buffer and
+  credits due add up to the buffer size whenever both ends are out of reset),
+  no state is stuck, and from every state a state is reachable with nothing
+  in flight, no miss outstanding and every credit home.
+
+Two covers must be hit: the chain runs while a redirecting miss is
+outstanding, and two miss requests are outstanding at once.
+
+The pipeline model checks that no write-back stores a word over an entry
+that a later fill wrote, that the held source word equals the table word of
+its pointer with every queued write-back applied, that a prediction whose
+entry was written after its chain read is marked stale, that a lookup word
+replaced by a fill never trains, and that an idle state is reachable from
+every state.
+
+16.3 Results
+------------
+
+The last run of ``make model`` gave the results below and ended with 20
+passed and 0 failed. With two verifier threads the search order varies, so a
+variant may fail with another named form of its counterexample and after a
+different number of states.
+
+======================== ===================== ======================== ==========
+Model or variant         Rules off             Result                   States
+======================== ===================== ======================== ==========
+message, as specified    none                  pass, all covers hit     8,080,615
+pipeline, as specified   none                  pass                     444,906
+message, plan as written seven rules           confirm with no next     122
+                                               block
+message, S1              miss owner            ownership                6,754
+message, S2              stale bits            data                     13,262
+message, S3              word cancel           data                     7,813
+message, S4              confirm               confirm with no next     122
+                                               block
+message, S5              restart first         order                    200
+message, S6              table clear           data                     165
+message, R1 epoch        epoch check           resolution of a block    7,804
+                                               not sent
+message, R1 kill         kill of younger       redirect block with no   7,778
+                                               resolution outstanding
+message, R2              held word             data                     4,998
+message, R5              link reset            credits conserved        12
+message, R6              restart bit           deadlock                 6
+message, R9              miss continues        cover not hit            7,511,615
+message, M1              miss bypass           order                    2,594
+pipeline, plan           three rules           held word differs        612
+pipeline, S3             write-back cancel     held word differs        333
+pipeline, R2 loop        word bypass           held word differs        288
+pipeline, S2             stale in flight       prediction not marked    7,368
+======================== ===================== ======================== ==========
+
+The specified message model took 201 s and the pipeline model 53 s. A whole
+run, with two full explorations of the message model, takes about 11
+minutes.
+
+16.4 Findings
+-------------
+
+The plan as written, with the review fixes R1 to R15, fails in the message
+model at once. Each of the six cases S1 to S6 is found as a counterexample
+when only its own rule is removed, and so are the fixes of R1 (both halves),
+R2, R5, R6 and R9. The pipeline model adds three cycle-exact forms. A fill
+of a pointer at the edge where a hit of that pointer loads the held register
+must cancel the load, and a write-back queued before the fill must be
+cancelled too (S3). A lookup of a block whose own training write-back still
+waits must take the queued word, or a one-block loop writes an old link back
+(R2). A chain read followed one edge later by a fill of its pointer must be
+entered stale (S2).
+
+The model found one more case, M1. A resolution decided in the same cycle as
+an older resolution's miss allocation in D4 saw no outstanding miss and
+confirmed or redirected a block of the wrong path. The rule is that a
+redirecting miss allocated in D4 holds back the resolution decided in D3 of
+that cycle, as if the miss had been outstanding. The design decides and
+allocates misses in D3 (section 3.1), so the next resolution reaches D3 one
+cycle later and sees the miss, and a D3 redirecting miss cancels a younger
+shadow redirect in D2. The testbench holds the case in its cases run
+(``model_m1_gap1`` to ``model_m1_gap3``).
+
+16.5 Decisions made for the models
+----------------------------------
+
+Writing the models settled the points below, which this specification takes
+over.
+
+* A translation is a guest address with a version. The reference for data is
+  the translator's map as the block applied its records, and a core reset
+  puts the translator's own map back in force.
+* The data reference of a resolution is taken at its lookup in D3. A record
+  written after that is ordered after the resolution, which the interface
+  allows while the record's credit has not returned.
+* A restart carries no sequence number that the block reads, and it is never
+  dropped.
+* A flush caused by a fill kills every resolution other than a restart in the
+  pipeline, as a flush caused by a resolution does.
+* The back end may still run one block that a redirect discarded and send its
+  resolution, but only before the redirect block's own resolution.
+* A full write-back buffer drops the training.
+* The return-address lookup writes the caller's return link only while the
+  held word is still the caller's.
+* The back end, after sending a restart, discards every block and confirm
+  until the first redirect block, which it takes as the restart's. The model
+  therefore lets a restart override from its transfer edge: no older
+  resolution or fill offers a redirect block after that edge, and every
+  outstanding miss is insert-only from it. The RTL does not do this yet
+  (section 3.4, finding N1).
+
+16.6 What the models leave out
+------------------------------
+
+The message model leaves out contexts beyond one, invalidate context and
+invalidate all, the shadow map, the return stack and calls, the exit table
+and confidence (one link per entry, trained to the last hit), the fetch queue
+and its stalls, the register port and its reset, the skid timing, more than
+two credits, miss slots or predictions, more than one core reset, interrupt
+or unasked record, and more than two versions. It was cut from epochs modulo
+4, indexes modulo 4 and a back-end window of two, which reached 23.5 million
+states without finishing its liveness check in five minutes.
+
+The pipeline model leaves out the second bank and bank-parallel throughput,
+the 16-cycle age bound, the fill's directory read slot, the held-word load
+from the answering fill, two exits, confidence and return-link pointers, the
+exit table and its training buffer, the return-address lookup's latency, the
+flush of the pipeline, and starvation of demand by an unbroken stream of
+fills. It was cut from three fill contents, two predictions and free
+redirect inputs, which passed 3 million states in five minutes.
+
+Both models keep the plan's stage order, with the flush in D4 and the demand
+lookup before the chain read. The RTL flushes in D3 and lets the chain read
+first in most cycles (section 5). The model results hold for the rules, and
+the testbench's cases run checks the RTL's timing of them.
+
+17. Verification plan
+=====================
+
+17.1 Testbench
+--------------
+
+The self-checking top-level testbench is written from this specification and
+the interface specification by other engineers than the RTL's, with the
+reference model in ``model/`` as its scoreboard. It has at most twelve runs
+that take under 40 s together, a watchdog, and ``BENCH PASS`` as its last
+line. A failing case stays in and is listed as pending. Port assertions run
+in every run: no handshake completes while the internal reset is asserted,
+no control output is unknown out of reset, offered transfers hold until
+taken, and the register handshake keeps its four-phase order.
+
+The runs are listed below with their seeds and their result on the current
+RTL in the simulator that the sign-off command uses.
+
+============ ==== ============================================================= ======
+Run          Seed Contents                                                      Result
+============ ==== ============================================================= ======
+workload     1    sustained demand lookups and chained blocks in different      pass
+                  banks, prints the three figures and gives the activity for
+                  power
+epochs       2    old-epoch and wrong-path resolutions (R1)                     pass
+miss         3    fetch past a miss, four misses, fill matching (R9)            pass
+fills        4    held word, confidence, duplicate fills, invalidates (R2)      pass
+shadow       5    indirect dispatch through the shadow map (R4)                 pass
+calls        6    calls, returns and return-stack overflow (R3)                 pass
+stalls       7    fetch and back-end stalls (R12)                               pass
+core_reset   8    core reset alone in mid-traffic (R5, R6, R10)                 pass
+reg_port     9    register map, either reset alone (R10)                        pass
+cases        10   the six cases S1 to S6 and the model counterexamples          pass
+random       1    random traffic with fills, invalidates and mispredicts        pass
+                  against the reference model
+random       2    the same with another draw                                    pass
+============ ==== ============================================================= ======
+
+The workload run prints ``FIGURE demand_lookups_per_cycle``, ``FIGURE
+chained_blocks_per_cycle`` and ``FIGURE demand_hit_latency_cycles``, against
+the goals of 0.995, 0.995 and 6, and measures 1.000, 1.000 and 5. The miss
+run measures 0.963 blocks a cycle between a miss and its fill against 1.000
+before it, and requires 95%. Other seeds of the miss run have given 0.949
+and 0.919, so the rate during a miss still depends on how many wrong-path
+lookups meet the chain on one data macro. The calls run measures 0.789
+blocks a cycle with no return redirect. The design review record names the
+run for each finding.
+
+17.2 Project scripts
+--------------------
+
+Short scripts of the project cover what the sign-off command does not
+measure. Each has a self-test target that must fail on a bad input. The
+table below lists them with their latest result.
+
+================================ ====================== =====================
+Check                            Target                 Result
+================================ ====================== =====================
+cell-list audit of every netlist audit                  pass, first synthesis
+and database
+four-state simulation, no        xcheck                 pass on the RTL
+unknown control output after
+reset
+SLVT share of instances          slvt                   15.3% of 79,700 logic
+                                                        cells, flow run 6
+floorplan and scan check         floorplan-check        pass, flow run 5
+scan shift through every chain   scan-shift             pass, flow run 6
+equivalence of the netlist       equiv                  pass, routed netlist
+================================ ====================== =====================
+
+The scan shift simulation shifts 3,313 cycles through the 16 chains of the
+routed netlist and finds every one of its 16,294 registers in its listed
+place. The four-state simulation releases both resets with every flip-flop
+unknown
+and sends a restart in the first cycle of ``res_ready``, then a miss, a fill,
+a redirect, a chained block, a confirm and two register reads. The
+floorplan and scan check holds the placed design to utilisation, keep-outs,
+pin sides, macro orientation, channel widths, chains and routing layers. The
+utilisation and the clock skew at the port registers are taken from the
+sign-off command's own placement and clock checks.
+
+17.3 Sign-off
+-------------
+
+The sign-off command checks the testbench on RTL and netlists, coverage and
+mutants, equivalence, clock-domain crossings, timing in both modes at both
+corners, electrical rules, placement, routing, the power grid and IR drop,
+and DRC and LVS. Its failing items stand with their figures in the pending
+list until they pass. The runs so far are listed below.
+
+=============================== ===============================================
+Run                             Result
+=============================== ===============================================
+early check of the synthesized  lock, exceptions, constraints and SDC pass
+netlist
+layout checks on flow run 4     placement, power grid, macros, parasitics,
+                                corners, routing and 36 of 36 slack checks
+                                pass. Electrical fails: 17 pins above 320 ps
+                                of slew and 116 ports without their own buffer
+layout checks on flow run 7     placement, power grid, macros, routing and 36
+                                of 36 slack checks (both modes, both corners)
+                                pass. Electrical fails: 15 clock-gate test
+                                enables at 334 ps of slew on the scan_en tree,
+                                and three scan outputs past their port buffer
+mutants on the RTL              21 of 30 caught (70%, 85% needed), 11 of 20
+                                control mutants (55%, 70% needed)
+=============================== ===============================================
+
+The surviving mutants sit in the replacement victim and update logic, in
+directory and exit-table address bits, in the return stack (overflow, restore
+with pushes in flight, guest address), in a partial-tag bit of the
+prediction queue, in a clock-gate enable, in the chain's free flag, in the
+fill unit's idle state and in the restore of a restart's miss. They call for
+tests of victim order with five or more inserts into one set, of lookups
+across every set, way and bank, and of the return stack past twelve entries.
+
+18. Measured figures
+====================
+
+The figures below come from the runs named with them, all at 64 shadow
+entries. The macros' timing views are typical-only, so every timing figure
+is an estimate. Flow run 5 is a run of the whole flow by ``make`` from
+scratch, through routing and extraction at both corners.
+
+============================== ================ ==================================
+Figure                         Value            Run
+============================== ================ ==================================
+instances                      62,252           first synthesis, 20 macros in
+registers                      15,611           first synthesis
+clock gates                    144              first synthesis
+standard-cell area             8,452 um2        first synthesis
+SLVT share                     1.0%             first synthesis
+cells                          66,276           synthesis of the complete RTL
+registers                      16,294           synthesis of the complete RTL
+chain loop, macro output to    735 ps, 137 ps   timing of the complete RTL's
+macro address                  slack            netlist, ideal clocks, no wires
+core                           298.08 x 149.04  flow run 1
+                               um
+left column, channel           30.3 um, 7.2 um  flow run 1
+worst setup slack, placed      +44.1 ps         flow run 5, ideal clocks
+worst setup slack, clock tree  +2.9 ps          flow run 5
+worst hold slack, clock tree   +7.2 ps          flow run 5
+detailed-route violations      0                flow run 5, M2 to M7
+worst setup slack, routed      +1.6 ps          flow run 5, extracted, SS
+total negative slack, routed   0                flow run 5
+worst hold slack, routed       +10.6 ps         flow run 5, extracted, FF
+cells, routed                  77,245           flow run 5
+hold cells                     1,912            flow run 5, none on a
+                                                multiplexer-to-macro net
+utilisation, routed            66.06%           flow run 5
+SLVT share, routed             14.9%            flow run 5
+macro clock-pin slew           61 ps            flow run 4, SS, limit 60 ps
+scan chains                    15 x 1,082 or    flow run 6, scan shift simulation
+                               1,083, and 63    without error
+equivalence to the RTL         equivalent       a routed netlist of the flow's
+                                                rules, scan stitched
+demand lookups a cycle         1.000            testbench run workload
+chained blocks a cycle         1.000            testbench run workload
+demand hit latency             5 cycles         testbench run workload
+============================== ================ ==================================
+
+A trial of the sign-off command on the routed design of flow run 4 passed
+placement, power grid, macros, parasitics, corners, routing and all 36 slack
+checks in both modes at both corners. It failed the electrical checks, with
+17 pins above the Liberty slew limit of 320 ps at the slow corner (worst 380
+ps on two repair buffers) and 116 ports that meet logic without a buffer of
+their own.
+
+Two classes of long path showed in the layout runs. The first ran from bank
+1's directories, at the right edge, to the single D2 word register near the
+middle, 27 cells and 921 ps of arrival in flow run 3, of which about 215 ps
+was the 140 um wire and about 455 ps the tag compare, hit way and word
+select. The second runs into clock-gate enables, whose clock arrives 150 to
+200 ps before that of their registers, such as the exit-table read into the
+return stack's gates (-72 ps in flow run 3 before post-route repair).
+Registering that push enable would remove the risk. Before its last routing
+passes, flow run 4 had 52 tracks of global-route overflow, worst at the
+channel mouth of bank 1's first data pair.
+
+19. Decisions where the plan was silent
+=======================================
+
+The plan left the points below open, or is changed by them, and they are
+settled as stated.
+
+=== ============================================================================
+No. Decision
+=== ============================================================================
+1   The resolution port gains ``res_confirm`` and ``res_confirm_seq``, and the
+    back end commits by the rule of section 9.6.
+2   A fill or invalidate write marks every prediction of its pointer stale,
+    including a block that the chain reads in the same cycle.
+3   Every fill write cancels waiting write-backs to its pointer and makes the
+    lookup words of that pointer unfit for training.
+4   Every flush and restart makes the other outstanding misses insert-only, and
+    at most one miss redirects.
+5   A restart is exempt from the epoch check, the discard by an older flush and
+    the outstanding-miss rule, overrides a fill flush in the same cycle,
+    empties the return stack and clears the path history.
+6   All 20 macros are written with zero in 256 cycles after every core reset,
+    with ``res_ready`` low and fill records held in the buffer.
+7   The miss tag is {generation (6 bits), slot (2 bits)}.
+8   The input queue holds three resolutions, the fetch queue four blocks, the
+    write-back buffer two words and the exit-table training queue two
+    requests. A full write-back or training queue drops the new request.
+9   The return link sits in data bits 51:40, outside the loop field, because
+    it is pushed into a register and not followed in the loop.
+10  Data bit 95 holds even parity, checked on demand hits and reported in
+    ``STATUS`` bit 1.
+11  A link's confidence rises by one on a repeated pointer, saturating at 3,
+    and restarts at 1 on a new pointer. A write-back is sent only when a link
+    or a kind changes.
+12  An insert chooses the way with the same tag and context, else the lowest
+    invalid way, else the pseudo-LRU victim. The shadow map chooses its entry
+    in the same order.
+13  A credit returns in the cycle after its record's last write.
+14  An indirect resolution that misses in the table and hits in the shadow map
+    sends an insert-only refill that restarts the chain when it is written.
+15  The exit table holds 2,048 entries of valid bit, 13-bit partial tag and
+    2-bit counter, two to a word, indexed by pointer XOR path history. The
+    plan had 1,024 entries.
+16  A lookup leaves D0 only when a miss in D3 is sure to find a slot, so stages
+    after D1 never stall. A resolution sure to be dropped takes no macro slot.
+17  A hit whose entry is written between its read and D3 redirects from the
+    word it read, trains nothing and leaves the chain stopped.
+18  The exit choice breaks a tie of weights toward exit 0.
+19  The return stack is circular, and a push onto a full stack overwrites the
+    oldest entry.
+20  The demand redirect and the restart flush in D3, and the shadow redirect in
+    D2. The plan's D4 and D5 are merged into D3 and the fetch output register.
+21  Data macros are arbitrated one by one, and the chain reads only its own
+    way's macro. A lookup reads the bank's data macros in D1 when they are
+    free, else its hit way in D2, so it never waits for the chain. The plan
+    arbitrated whole banks with the demand lookup first.
+22  The chain may reuse in the next cycle a prediction entry freed in this
+    cycle, and it reads a block again when the fetch queue has no space in the
+    cycle of its enqueue.
+23  The core logic takes its reset one register behind the synchroniser,
+    whose last stage gates the handshake outputs.
+24  The fill unit notifies the shadow map in the last cycle of each operation.
+=== ============================================================================
