@@ -20,20 +20,19 @@ set block [ord::get_db_block]
 # The tree builder would put the SRAMs on a tree of their own, clocked well
 # before the registers that launch into them. Their clock pins are taken off
 # for the build and hung on the register tree afterwards.
-set macro_clocks {}
+set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    lappend macro_clocks [list $inst [$pin getNet]]
-    $pin disconnect
+    lappend macros $inst
+    [$inst findITerm clk] disconnect
   }
 }
 
 # -----------------------------------------------------------------------------
 # Tree
 # -----------------------------------------------------------------------------
-# LVT buffers: the approved list has no SLVT clock cells, and RVT ones add
-# insertion delay that the port budgets pay for.
+# LVT buffers: SLVT is kept for the chain loop and the shadow search, and RVT
+# ones add insertion delay that the port budgets pay for.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 clock_tree_synthesis \
@@ -89,12 +88,11 @@ foreach inst [$block getInsts] {
 
 set macro_clock_nets {}
 set band_top 0
-foreach entry $macro_clocks {
-  set band_top [expr {max($band_top, [[[lindex $entry 0] getBBox] yMax])}]
+foreach inst $macros {
+  set band_top [expr {max($band_top, [[$inst getBBox] yMax])}]
 }
 
-foreach entry $macro_clocks {
-  lassign $entry inst root_net
+foreach inst $macros {
   set pin [$inst findITerm clk]
   set pin_box [$pin getBBox]
   set best ""
@@ -143,6 +141,7 @@ scan_reorder $pnr_dir/scan_chains.txt $pnr_dir/scan_chains_cts.txt
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_clock_tree
 report_clock_skew > $pnr_dir/reports/3_cts_skew.txt
@@ -155,8 +154,7 @@ report_clock_skew > $pnr_dir/reports/3_cts_skew.txt
 # that reaches several macros is a register's broadcast (write data of a whole
 # bank), no multiplexer output, and stays free for buffering.
 set macro_input_nets {}
-foreach entry $macro_clocks {
-  set inst [lindex $entry 0]
+foreach inst $macros {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} {

@@ -81,6 +81,14 @@ if {[flow_env CLOCK_TREE_BUILT 0]} {
   set_propagated_clock [all_clocks]
 }
 
+# scan_en stays free in the layout's own timing, although the SDC holds it:
+# the repairs then see the slews of its buffer tree and the hold of the shift
+# paths, which sign-off checks in each mode.
+unset_case_analysis [get_ports scan_en]
+
+# Repairs keep the buffer that each port got.
+set_opt_config -keep_port_buffers 1
+
 # -----------------------------------------------------------------------------
 # Wires and layers
 # -----------------------------------------------------------------------------
