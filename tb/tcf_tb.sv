@@ -933,15 +933,13 @@ module tcf_tb;
     int first;
     first      = -1;
     candidates = 0;
-    for (int i = 0; i < resolution_log.size(); i++) begin
-      if (resolution_log[i].transfer_edge > last_cause_edge && resolution_log[i].transfer_edge < edge_number &&
+    for (int i = resolution_log.size() - 1; i >= 0 && resolution_log[i].transfer_edge > last_cause_edge; i--) begin
+      if (resolution_log[i].transfer_edge < edge_number &&
           !resolution_log[i].dropped && resolution_log[i].target == guest.address[block] &&
           resolution_log[i].context_value == guest.context_id[block] &&
           (!indirect_only || resolution_log[i].kind == KIND_INDIRECT)) begin
         candidates++;
-        if (first < 0) begin
-          first = i;
-        end
+        first = i;
       end
     end
     return first;
@@ -952,8 +950,8 @@ module tcf_tb;
     if (last_not_ready_edge >= edge_at - 6) begin
       return 1'b0;
     end
-    foreach (resolution_log[i]) begin
-      if (resolution_log[i].transfer_edge < edge_at && resolution_log[i].transfer_edge >= edge_at - 6) begin
+    for (int i = resolution_log.size() - 1; i >= 0 && resolution_log[i].transfer_edge >= edge_at - 6; i--) begin
+      if (resolution_log[i].transfer_edge < edge_at) begin
         return 1'b0;
       end
     end
@@ -1141,10 +1139,9 @@ module tcf_tb;
     // Earliest recent resolution that may have sent it, so that the absence check is safe
     found      = -1;
     candidates = 0;
-    for (int i = resolution_log.size() - 1; i >= 0; i--) begin
+    for (int i = resolution_log.size() - 1; i >= 0 && resolution_log[i].transfer_edge > edge_number - 3000; i--) begin
       if (!resolution_log[i].dropped && resolution_log[i].target == miss_target &&
-          resolution_log[i].context_value == miss_context && resolution_log[i].transfer_edge < edge_number &&
-          resolution_log[i].transfer_edge > edge_number - 3000) begin
+          resolution_log[i].context_value == miss_context && resolution_log[i].transfer_edge < edge_number) begin
         found = i;
         candidates++;
       end

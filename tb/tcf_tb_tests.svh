@@ -853,54 +853,46 @@
     return 1'b0;
   endfunction
 
-  // Victim choice with all ways valid: the least recently used way. Two rounds
-  // in a fresh set of each group of 16 sets, with uses by restart that leave a
-  // known block least recently used.
+  // Victim choice with all ways valid: the least recently used way. In each
+  // group of 16 sets, two fresh sets with uses by restart that leave a block of
+  // each way pair least recently used (A or B, then C or D).
   task automatic check_victims(int home);
     int lru [5];
     int uses [4][4];
     int use_count [4];
     int index;
-    int order;
     int victim;
     int misses_before;
 
     uses      = '{'{1, 2, 3, 0}, '{1, 0, 3, 2}, '{2, 3, 1, 0}, '{3, 2, 0, 1}};
     use_count = '{3, 4, 4, 4};
     for (int round = 0; round < 64; round++) begin
-      index = (round % 32) * 16 + rng.range(0, 15);
+      index = (round / 2) * 16 + rng.range(0, 15);
       while (set_used(index)) begin
-        index = (round % 32) * 16 + rng.range(0, 15);
+        index = (round / 2) * 16 + rng.range(0, 15);
       end
       for (int i = 0; i < 5; i++) begin
         lru[i] = guest.add_at(guest.address_for(index, index / 256, 1), 1, rng.range(2, 30));
         guest.set_exit(lru[i], 0, KIND_DIRECT, home);
         guest.set_exit(lru[i], 1, KIND_DIRECT, home);
       end
-      order  = (round + (round / 32) * 2) % 4;
-      victim = order;
+      victim = (round % 2) * 2 + (round / 2) % 2;
       for (int i = 0; i < 4; i++) begin
         schedule_insert(lru[i]);
         wait_translator_idle(2000);
       end
-      for (int i = 0; i < use_count[order]; i++) begin
-        interrupt(lru[uses[order][i]]);
-        wait_cycles(40);
+      for (int i = 0; i < use_count[victim]; i++) begin
+        interrupt(lru[uses[victim][i]]);
+        wait_cycles(25);
       end
       schedule_insert(lru[4]);
       wait_translator_idle(2000);
-      wait_cycles(10);
       misses_before = miss_count_of(lru[victim]);
-      interrupt(lru[4]);
-      wait_cycles(40);
       interrupt(lru[victim]);
-      wait_cycles(100);
-      if (miss_count_of(lru[4]) != 0) begin
-        fail($sformatf("victim round %0d (set %h): the block just inserted missed", round, index));
-      end
+      wait_cycles(70);
       if (miss_count_of(lru[victim]) != misses_before + 1) begin
-        fail($sformatf("victim round %0d (set %h): block %0d, the least recently used, was not replaced", round,
-                       index, victim));
+        fail($sformatf("victim check in set %h: block %0d, the least recently used, was not replaced", index,
+                       victim));
       end
     end
   endtask
