@@ -78,7 +78,7 @@ The table below lists every finding with its current status.
        chain pushes it on a call and pops it on a return.
      - Testbench run calls, with a two-block leaf and no return
        redirect after the first pass.
-     - open: no return redirects, but 0.789 chained blocks a cycle
+     - open: no return redirects, but 0.790 chained blocks a cycle
        against 1.000 without calls, which the run does not compare
        yet
    * - R4
@@ -127,7 +127,7 @@ The table below lists every finding with its current status.
        data bits 127:96.
      - Sign-off timing with clock-pin slew at the 20 macros, and the
        floorplan check of macro orientation (make floorplan-check).
-     - open: 61 ps at SS in flow run 4
+     - open: 67 ps at SS in flow run 9
    * - R8
      - serious
      - Hold buffers inserted at the channel mouths landed on the nets
@@ -136,12 +136,12 @@ The table below lists every finding with its current status.
        margin.
      - Hold delay goes only ahead of the bank multiplexers. The
        multiplexer-to-macro nets carry no hold cells.
-     - Flow run 5 after hold repair: worst setup slack +1.6 ps at the
-       slow corner over all paths, the chain loop included, worst
-       hold slack +10.6 ps at the fast corner, and none of its 1,912
-       hold cells on a multiplexer-to-macro net. The sign-off trial
-       on flow run 4 passed all 36 slack checks.
-     - closed, flow run 5
+     - Flow run 9 after hold repair: worst setup slack +17.1 ps at
+       the slow corner over all paths, the chain loop included, worst
+       hold slack +6.3 ps at the fast corner, none of its 2,128 hold
+       cells on the loop's address and enable nets, and the sign-off
+       slack checks (36 of 36) passing on it.
+     - closed, flow run 9
    * - R9
      - serious
      - A miss flushed and stopped the chain, so fetch stood still for
@@ -153,7 +153,7 @@ The table below lists every finding with its current status.
      - Testbench run miss: fetch rate between miss_valid and the
        fill, and a second miss request while the first is
        outstanding. Case model_r9 of run cases.
-     - closed for the listed seed; see B2
+     - closed for the listed seed, and B2 stays open
    * - R10
      - moderate
      - A resolution or a miss request could transfer on the edge
@@ -212,9 +212,9 @@ The table below lists every finding with its current status.
        derived from the frozen outline and is at least 6 um, and the
        fallback narrows the left column.
      - Floorplan check (make floorplan-check) on the routed design of
-       flow run 5: band inside the core, channels of 7.2 um,
-       utilisation 66.06%.
-     - closed, flow run 5
+       flow run 9 at the frozen outline: band inside the core,
+       channels of 8.40 um, routed utilisation 65.75%.
+     - closed, flow run 9
    * - R15
      - moderate
      - NAND5xp2 and NOR5xp2 (drive 0.2) are below half drive, but a
@@ -265,7 +265,8 @@ The table below lists every finding with its current status.
        register. It then writes X's host address under Y's directory
        entry, and every later hit on Y runs X's code.
      - Every fill write to P cancels the waiting write-backs to P and
-       invalidates the words of P in D2, D3 and the held register.
+       marks the words of P in D2, D3 and the held register unfit for
+       training.
      - Testbench run cases: two records for the bank while the held
        word's write-back waits, and model_case3.
      - closed
@@ -293,8 +294,8 @@ The table below lists every finding with its current status.
        same way.
      - A restart is exempt from the epoch check, from the discard by
        an older flush and from the outstanding-miss rule. It makes
-       every miss insert-only when it is decided in D3 and flushes in
-       D4 after any older flush. Finding N1 remains for the back end.
+       every other miss insert-only and flushes in D3, after any
+       older flush. Finding N1 remains for the back end.
      - Testbench run cases: a restart one to three cycles behind a
        mispredict, model_case5 and model_case5_miss.
      - closed, N1 open
@@ -373,8 +374,9 @@ states how the back end finds its restart's redirect block.
      - A lookup that already hit in D2 reserves no miss slot, and the
        per-macro arbitration of B1 lets lookups and the chain share a bank.
      - Testbench run miss, which requires 95% of the rate before the miss
-       (R9): 0.963 blocks a cycle between miss and fill with seed 3, 1.000
-       before. Seeds 10 and 11 give 0.949 and 0.919.
+       (R9): 0.959 to 0.973 blocks a cycle between miss and fill with seed
+       3, 1.000 before. Other seeds give 0.901 to 0.948 at some of the four
+       places that the run measures.
      - open: other seeds below 95%
    * - B3
      - serious
@@ -386,7 +388,7 @@ states how the back end finds its restart's redirect block.
      - The fill unit notifies the shadow map in the last cycle of each
        operation, so an earlier insert is cleared by it and an overlapping
        lookup is stale and inserts nothing.
-     - Testbench runs random (seeds 1 to 60) and shadow, which repeats
+     - Testbench runs random (seeds 1 to 80) and shadow, which repeats
        invalidate all and invalidate context six times each under dispatch
        traffic.
      - closed

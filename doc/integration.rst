@@ -86,15 +86,16 @@ reset, the first in the first cycle, and one pulse later for each record
 whose operation is complete. The translator may send a record, with
 ``fill_valid`` high for one cycle, in the cycle after a credit pulse at the
 earliest and only while it holds a credit. Records may be sent during the
-table clear and wait in the buffer. A
-record sent without a credit is dropped and sets ``STATUS`` bit 0, which
-marks a protocol error of the translator.
+table clear and wait in the buffer. A record sent without a credit is
+dropped and sets ``STATUS`` bit 0, which marks a protocol error of the
+translator.
 
 The block works on one record at a time. An insert takes three cycles of
 table access, an invalidate address two or three, an invalidate context 256
 to 512 cycles and an invalidate all 256, and the credit returns in the cycle
-after the last write. Records behind a walk wait for it. A bank slot lost to a fill delays demand lookups in that
-bank, so long invalidate walks are best sent when fetch is quiet.
+after the last write. Records behind a walk wait for it, and lookups wait
+while a walk holds the directories, so long invalidate walks are best sent
+when fetch is quiet.
 
 3.3 Misses
 ----------
@@ -184,12 +185,11 @@ ignored.
 -----------
 
 The outline is a 2:1 rectangle at 66% utilisation, with a margin of 2.16 um
-between core and die on every side. At the plan's cell-area estimate the
-core is 293.66 x 146.83 um (43,118 um2). Flow run 1 gave a core
-of 298.08 x 149.04 um and so a die of 302.40 x 153.36 um. The outline is
-fixed at RTL freeze from the first full pass, and the abstract then gives
-the die size. All 20 macros lie in a band 84 um high along the bottom edge,
-to the right of a logic column of about 30 um.
+between core and die on every side. It is frozen from the routed area of the
+first full pass: the core is 306.18 x 153.09 um (46,873.1 um2) and the die
+310.50 x 157.41 um (48,875.8 um2). The Kaleidoscope-TCF specification,
+section 14.1, gives the arithmetic. All 20 macros lie in a band 84 um high
+along the bottom edge, to the right of a logic column of 30.02 um.
 
 7.2 Pins by edge
 ----------------

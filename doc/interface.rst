@@ -90,7 +90,7 @@ Port                 Dir   Width Meaning
 ``fill_host``        in    32    host block offset
 ``fill_length``      in    8     block length in 16-byte units
 ``fill_kinds``       in    4     exit kinds: bits 1:0 exit 0, bits 3:2 exit 1
-``fill_link0``       in    14    initial link of exit 0 (section 4.2)
+``fill_link0``       in    14    initial link of exit 0 (section 3.7)
 ``fill_link1``       in    14    initial link of exit 1
 ``fill_return_link`` in    12    initial return link
 ``fill_tag``         in    8     ``miss_tag`` of the miss that this answers
@@ -130,7 +130,9 @@ Port          Dir   Width Meaning
 ``reg_req``   in    1     request, held high until ``reg_ack`` rises
 ``reg_write`` in    1     1 write, 0 read; stable while ``reg_req`` is high
 ``reg_addr``  in    12    byte address, stable while ``reg_req`` is high
-``reg_wdata`` in    32    write data, stable while ``reg_req`` is high
+``reg_wdata`` in    32    write data, stable while ``reg_req`` is high;
+                          bits 31:12 are ignored, since no register field
+                          is wider than 12 bits
 ``reg_ack``   out   1     acknowledge
 ``reg_rdata`` out   32    read data, valid while ``reg_ack`` is high
 ============= ===== ===== ==================================================
@@ -150,9 +152,9 @@ completes on that edge.
 
 A core reset clears the fetch, miss, prediction, return-stack, shadow-map and
 fill-buffer state, the epoch (to 0), the counters and the registers in the
-core domain. It does not clear the table memories. Instead, the block writes
-an invalid directory word to every set of every way after each core reset.
-This directory clear takes 256 cycles, during which ``res_ready`` stays low
+core domain. The table memories have no reset. Instead, the block writes zero,
+which is an invalid directory word, to every row of all 20 macros in parallel
+after each core reset. This table clear takes 256 cycles, during which ``res_ready`` stays low
 and fill records are held in the fill buffer.
 
 The translator's end of the fill link must be reset with the core. The
@@ -206,9 +208,12 @@ index increments by one for each block issued, modulo 32. The epoch is the
 number of flushes modulo 8, and the first block after a flush, the redirect
 block, has ``fetch_redirect`` set and index 0.
 
-For each block the chain chooses the exit with the higher link confidence. If
-both links are below the threshold (``CONTROL``), a path-history exit table
-chooses, and ``fetch_low_confidence`` is set. A call exit pushes the block's
+For each block the chain chooses the exit with the higher link confidence, and
+exit 0 on a tie. An invalid link counts below every valid one. If both links
+are below the threshold (``CONTROL``), the exit table is enabled and its entry
+for the block's pointer and path history is present, the exit table chooses.
+``fetch_low_confidence`` is set when the link followed is below the threshold.
+A block reached through the return stack never has it set. A call exit pushes the block's
 return link on a 12-entry return stack. A return exit follows the top of the
 stack in place of a link (``fetch_source`` 3). An indirect exit, an invalid
 link or an empty stack stops the chain until the next redirect. A full fetch
@@ -231,7 +236,12 @@ Each resolution that is not dropped looks up ``res_target`` and
 1. ``res_restart`` is set. Fetch is flushed and redirected to the target, as
    for a mismatch below, whatever the epoch, an older redirect still in
    progress or an outstanding miss. A restart is never dropped or flushed
-   by an older resolution.
+   by an older resolution. A restart whose target misses sends a redirecting
+   miss request and stops the chain, and its fill gives the redirect block.
+   A redirect block of an older resolution or fill that is already in the
+   fetch output register, or is decided in the cycles just after the
+   restart's transfer, can still be offered before the restart's own. The
+   back end cannot tell the two apart at the ports (section 3.4).
 2. Before the first restart after a core reset, or ``res_seq`` holds an epoch
    other than the current one: the resolution is dropped.
 3. A miss is outstanding that will redirect (section 3.5): the target is
@@ -267,6 +277,13 @@ when ``res_confirm`` has been seen for the resolution of the block issued
 just before it in the same epoch. A block that precedes a miss is confirmed
 by the redirect that the answering fill causes.
 
+After a restart, this rule is not yet sufficient. An older redirect block can
+still arrive before the restart's own (section 3.3), and both carry
+``fetch_redirect``. The review record lists this as open finding N1. Until it
+is closed, a back end that needs the restart's redirect block exactly must
+send a restart only when every resolution that it sent earlier has been
+confirmed or followed by a redirect block.
+
 3.5 Misses and fills
 --------------------
 
@@ -279,15 +296,23 @@ equal the request's. Every flush and every restart makes each outstanding
 miss other than the one being answered insert-only. Its fill is written to
 the table but neither redirects fetch nor holds back later resolutions. A new
 miss on the same target and context, of case 6, makes that entry redirect
-again. With four misses outstanding, a resolution that misses waits, and
-``res_ready`` falls once the skid buffer is full.
+again, and so does a restart on that target. A lookup is issued only when
+every lookup in flight that may still miss can get a miss slot, so lookups
+slow down from three outstanding misses on and stop at four, and ``res_ready``
+falls once the input queue is full. An invalidate context or invalidate all
+holds lookups back while it walks the table.
 
 An insert writes the translation to the way that already holds the same guest
-address and context, else to an invalid way, else to the least recently used
-way of the set. Two inserts of one address leave one copy, with the later
+address and context, else to the lowest invalid way, else to the way that the
+set's tree pseudo-LRU state names. That state has a root bit and one bit for
+each pair of ways. The victim is way {root, pair bit of that half}, and every
+hit and every insert of way w sets both bits to point away from w. A core reset
+clears the state, so the first victim of a full set is way 0. Two inserts of one address leave one copy, with the later
 record's contents. An invalidate address clears the entry with that address
 and context. An invalidate context clears every entry with that context, and
-invalidate all clears every entry, in 256 cycles. Each operation also updates
+invalidate all clears every entry, in 256 cycles. An invalidate context takes
+256 cycles plus two for each set that holds a match, and longer while
+resolutions take the banks. Each operation also updates
 or clears the matching shadow-map entries. A record's credit is returned in
 the cycle after the operation is complete.
 

@@ -15,7 +15,10 @@ This document refines the architecture plan into the design's specification.
 What is seen at the ports and registers is given in the Kaleidoscope-TCF
 interface specification and is not repeated here. Figures that come from a
 run name that run. Figures without a run are estimates from the plan or are
-derived by the arithmetic shown.
+derived by the arithmetic shown. The RTL is frozen for the first full pass at
+commit 35000c3, with ``SHADOW_ENTRIES`` at 80 and 73,203 synthesized
+instances. A later change of the RTL needs a reason from a report, a review
+or a failing test, stated with the change.
 
 1. Overview
 ===========
@@ -38,15 +41,15 @@ translator's records come back on a credit-based fill port.
 
 A resolution enters the input queue and the demand pipeline
 (``tcf_lookup``). The pipeline hashes target and context to a set, searches
-the shadow map (``tcf_shadow``) for indirect exits, and asks the bank arbiter
-(``tcf_bank_arb``) of the target's bank for a slot. Each bank holds one
+the shadow map (``tcf_shadow``) for indirect exits, and asks the macro
+arbiter (``tcf_bank_arb``) for the directories of the target's bank. Each bank holds one
 directory macro and one data macro for each of its four ways. The tag compare
 gives the hit way and its data word, which the prediction check compares with
 the prediction queue (``tcf_pred_queue``).
 
-The chain follower (``tcf_chain``) reads the four data macros of one bank and
-one exit-table macro every cycle. It chooses an exit, and the chosen link's
-pointer goes straight back to the macros' address pins. Every block that it
+The chain follower (``tcf_chain``) reads one data macro and one exit-table
+macro every cycle. It chooses an exit, and the chosen link's pointer goes
+straight back to the macros' address pins. Every block that it
 reads is written to the fetch output queue (``tcf_fetch_out``) and to the
 prediction queue. Call exits push onto the return stack
 (``tcf_return_stack``), return exits pop it, and the exit table
@@ -112,7 +115,7 @@ Unit                     Job                                                   E
 ``tcf_return_stack``     12 pairs of guest return address and host pointer     4,000
 ``tcf_exit_table``       exit-table index hash, path history, training queue   2,500
                          and the four exit-table macros
-``tcf_bank_arb``         slot arbitration and macro pin multiplexers           1,500
+``tcf_bank_arb``         macro slot arbitration and macro pin multiplexers     1,500
 ``tcf_replace``          tree pseudo-LRU state of the 512 sets                 6,000
 ``tcf_fill``             credits, four-record fill buffer, way choice, table   4,000
                          clear, directory and data writes
@@ -428,8 +431,13 @@ therefore never waits for the chain, and the chain waits only for a fill, a
 D2 read or a write-back of its own macro.
 
 A lookup waits in D0 while a fill will write data on its bank in the next
-cycle, which the fill unit announces one cycle ahead, and while the lookup
-ahead of it reads a hit way of the same bank in D2. The return-address
+cycle, and while the lookup ahead of it reads a hit way of the same bank in
+D2. The table clear, a context walk and an invalidate all hold the
+directories of both banks, and lookups wait in D0 meanwhile. The fill unit
+announces its directory use, its data writes of the next cycle and its write
+enables from registers, and a write-back gives way on a bank where the
+lookup in D2 may read its hit way, judged from registered state, so that the
+grants and the macro pins start from flip-flops. The return-address
 lookup reads directories only, after the demand lookup. The chain claims its
 macro whenever it has a candidate block, whether or not it then launches the
 read, so that the late launch stays off the grant logic, and a macro is then
@@ -964,7 +972,7 @@ Clock gates are placed through ``tcf_clock_gate`` on the shadow map entries,
 the prediction queue entries, the return stack, the fill buffer and the
 replacement state groups. The wrapper holds the kit's RVT integrated clock
 gate, with its test enable on ``scan_en``. No gate is placed in the chain
-loop. The first synthesis holds 144 clock gates.
+loop. Synthesis at 80 entries holds 160 clock gates.
 
 12. Scan
 ========
@@ -1003,9 +1011,9 @@ hand-off view.
 
 Flip-flops and clock gates are LVT or RVT. SLVT combinational cells are used
 on the chain loop and the shadow search only. Their share must stay at most
-32% of instances, with a working target of 28% (22,960 of 82,000). The first
-synthesis used SLVT for 1.0% of its instances, and the routed design of flow
-run 5 for 14.9%.
+32% of instances, with a working target of 28% (22,960 of 82,000).
+Synthesis at 80 entries uses SLVT for 0.8% of its instances, and the routed
+design of flow run 9 for 12.9%.
 
 14. Floorplan
 =============
@@ -1028,22 +1036,44 @@ all           20                    18,258.24
 
 With the plan's estimate of 10,200 um2 of mapped cells, the core at 66% is
 (10,200 + 18,258) / 0.66 = 43,118 um2. A 2:1 rectangle of that area is
-293.66 x 146.83 um. The first synthesis at 64 entries maps 8,452 um2 of
-cells, before scan, tree and repair cells.
+293.66 x 146.83 um. Synthesis at 80 entries maps 9,873 um2 of cells, before
+scan, tree and repair cells.
 
 Until the outline is fixed, the floorplan script sizes it from the netlist.
 It counts every flip-flop at the size of its scan twin, adds 13% for tap,
 port buffer, tree and repair cells, divides by 0.66 and rounds the core
 height up to a whole number of 0.27 um rows. The 13% is the growth from the
-scan netlist to the routed design in flow run 5, 9,805 um2 to 11,089 um2;
-flow run 6 had reserved 8% and reached 67.1%. The core is twice as wide as it
+scan netlist to the routed design in flow run 5, from 9,805 um2 to 11,089
+um2. Flow run 6 had reserved 8% and reached 67.1%. The core is twice as wide as it
 is high, and the die adds a margin of 2.16 um on each side, which puts the
 core's lower edge on both the row grid and the macros' 0.048 um M4 pin
-grid. The outline is fixed at RTL freeze from the routed
-area of the first full pass and entered in the limits as a goal on die area.
-Flow run 1, on a netlist of 62,900 cells, gave a core of 298.08
-x 149.04 um (69 steps of 2.16 um), a left column of 30.3 um and channels of
-7.2 um.
+grid. Flow run 1, on a netlist of 62,900 cells, gave a core of 298.08 x
+149.04 um, a left column of 30.3 um and channels of 7.2 um.
+
+At RTL freeze the outline is fixed from the routed area of the first full
+pass, flow run 8, and it overrides the netlist estimate from then on. The
+derivation is shown below.
+
+======================================= ===================================
+Step                                    Value
+======================================= ===================================
+routed standard-cell area, flow run 8   12,626.0 um2 (taps, tree and repair
+                                        cells included)
+plus the macros                         12,626.0 + 18,258 = 30,884 um2
+core at 66%                             30,884 / 0.66 = 46,794 um2
+height of a 2:1 core                    sqrt(46,794 / 2) = 152.96 um
+height on whole rows                    567 x 0.27 = 153.09 um
+core                                    306.18 x 153.09 um = 46,873.1 um2
+utilisation at flow run 8's area        30,884 / 46,873.1 = 65.89%
+die, 2.16 um margin on each side        310.50 x 157.41 um = 48,875.8 um2
+channel                                 (306.18 - 30 - 217.36) / 7 = 8.40
+                                        um, 175 M5 tracks
+left column                             306.18 - 217.36 - 7 x 8.40 = 30.02
+                                        um
+======================================= ===================================
+
+The frozen outline equals flow run 8's own. It joins the sign-off limits as
+the goal on die area, 48,875.8 um2.
 
 14.2 Macro band
 ---------------
@@ -1081,19 +1111,20 @@ Cell area (um2)     Core (um)    Channel (um)
 14,000              312.65       9.33
 =================== ============ ============
 
-At the estimate the pairs lie at the x positions below, measured from the
-core's left edge.
+At the frozen outline, with a left column of 30.02 um and channels of 8.40
+um, the pairs lie at the x positions below, measured from the core's left
+edge.
 
 ==== ============================== ================= =================
 Pair Columns                        x (um)            Channel (um)
 ==== ============================== ================= =================
-1    bank 0 directories             30.00 to 70.05    46.72 to 53.33
-2    bank 0 data, ways 0 and 1      70.05 to 110.11   86.77 to 93.39
-3    bank 0 data, ways 2 and 3      110.11 to 150.16  126.83 to 133.44
-4    exit table                     150.16 to 173.50  158.52 to 165.14
-5    bank 1 data, ways 0 and 1      173.50 to 213.55  190.22 to 196.83
-6    bank 1 data, ways 2 and 3      213.55 to 253.60  230.27 to 236.88
-7    bank 1 directories             253.60 to 293.66  270.32 to 276.94
+1    bank 0 directories             30.02 to 71.86    46.74 to 55.14
+2    bank 0 data, ways 0 and 1      71.86 to 113.70   88.58 to 96.98
+3    bank 0 data, ways 2 and 3      113.70 to 155.54  130.42 to 138.82
+4    exit table                     155.54 to 180.66  163.90 to 172.30
+5    bank 1 data, ways 0 and 1      180.66 to 222.50  197.38 to 205.78
+6    bank 1 data, ways 2 and 3      222.50 to 264.34  239.22 to 247.62
+7    bank 1 directories             264.34 to 306.18  281.06 to 289.46
 ==== ============================== ================= =================
 
 The macros keep the vertical order of their pins (R0 and MY only). Every pin
@@ -1110,9 +1141,10 @@ edge. The macros keep a halo of 2 um.
 
 The chain follower sits above the exit table, in the middle of the band, so
 the two banks' data macros are at equal distance. The farthest data channel
-(pairs 2 and 6) is 71.8 um from the exit-table channel. A loop path from the
-farthest read-data pin up to the chain logic and back to the address pins
-runs about 72 + 50 um out and 72 + 5 um back, about 200 um of wire. The
+(pairs 2 and 6) is 75.3 um from the exit-table channel at the frozen outline.
+A loop path from the farthest read-data pin up to the chain logic and back to
+the address pins runs about 75 + 50 um out and 75 + 5 um back, about 205 um
+of wire. The
 demand pipeline of each bank sits above that bank's macros. The shadow map
 sits below the resolution pins in the left half of the top edge, and the
 fetch output queue below the fetch pins in the right half. The fill, miss and
@@ -1121,8 +1153,9 @@ register logic sit in the left column.
 All seven channels are narrower than the 14 um that tapped rows beside a
 macro need, so each carries a placement blockage and serves routing only.
 Tap cells stand every 25 um in the rows. The area left for standard cells is
-the core less the band, 43,118 - 263.66 x 84 = 20,971 um2 at the estimate,
-so placement density there is about 49% while utilisation is 66%.
+the core less the band, 46,873 - 276.16 x 84 = 23,676 um2 at the frozen
+outline, so the 12,626 um2 of flow run 8 fill about 53% of it while
+utilisation is 65.89%.
 
 14.4 Pins
 ---------
@@ -1139,10 +1172,10 @@ bottom register port (79), ``clk``, ``rst_n``, ``reg_clk``,   116
        ``reg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
 ====== ====================================================== =====
 
-On the left edge the 276 pins need a pitch of 0.53 um over 146.83 um. On the
+On the left edge the 276 pins need a pitch of 0.55 um over 153.09 um. On the
 bottom edge the band covers everything right of the left column, so the 116
-pins stand within its 30 um less the 2 um macro halo, a pitch of 0.24 um, or
-five M5 tracks.
+pins stand within its 30.02 um less the 2 um macro halo, a pitch of 0.24 um,
+or five M5 tracks.
 
 14.5 Hold rule at the macros
 ----------------------------
@@ -1428,10 +1461,10 @@ random       2    the same with another draw                                    
 The workload run prints ``FIGURE demand_lookups_per_cycle``, ``FIGURE
 chained_blocks_per_cycle`` and ``FIGURE demand_hit_latency_cycles``, against
 the goals of 0.995, 0.995 and 6, and measures 1.000, 1.000 and 5. The miss
-run measures 0.963 blocks a cycle between a miss and its fill against 1.000
-before it, and requires 95%. Other seeds of the miss run have given 0.949
+run measures 0.959 to 0.973 blocks a cycle between a miss and its fill, at
+four places in its loop, against 1.000 before it, and requires 95%. Other seeds of the miss run have given 0.949
 and 0.919, so the rate during a miss still depends on how many wrong-path
-lookups meet the chain on one data macro. The calls run measures 0.789
+lookups meet the chain on one data macro. The calls run measures 0.790
 blocks a cycle with no return redirect. The design review record names the
 run for each finding.
 
@@ -1445,7 +1478,7 @@ table below lists them with their latest result.
 ================================ ====================== =====================
 Check                            Target                 Result
 ================================ ====================== =====================
-cell-list audit of every netlist audit                  pass, first synthesis
+cell-list audit of every netlist audit                  pass on the netlists
 and database
 four-state simulation, no        xcheck                 pass on the RTL
 unknown control output after
@@ -1491,8 +1524,11 @@ layout checks on flow run 7     placement, power grid, macros, routing and 36
                                 pass. Electrical fails: 15 clock-gate test
                                 enables at 334 ps of slew on the scan_en tree,
                                 and three scan outputs past their port buffer
+layout checks on flow run 9     electrical (13 of 13) and slack (36 of 36,
+                                setup +14.6 ps, hold +6.2 ps) pass
 mutants on the RTL              21 of 30 caught (70%, 85% needed), 11 of 20
-                                control mutants (55%, 70% needed)
+                                control mutants (55%, 70% needed), before the
+                                testbench's tests for the survivors
 =============================== ===============================================
 
 The surviving mutants sit in the replacement victim and update logic, in
@@ -1506,47 +1542,66 @@ across every set, way and bank, and of the return stack past twelve entries.
 18. Measured figures
 ====================
 
-The figures below come from the runs named with them, all at 64 shadow
-entries. The macros' timing views are typical-only, so every timing figure
-is an estimate. Flow run 5 is a run of the whole flow by ``make`` from
-scratch, through routing and extraction at both corners.
+The figures below come from the runs named with them. The macros' timing
+views are typical-only, so every timing figure is an estimate. Flow runs 1
+to 7 were taken at 64 shadow entries. Flow run 8 is the first full pass of
+the frozen RTL at 80 entries, and flow run 9 the run on the frozen outline,
+each a run of the whole flow by ``make`` through routing, extraction at both
+corners and GDS.
 
 ============================== ================ ==================================
 Figure                         Value            Run
 ============================== ================ ==================================
-instances                      62,252           first synthesis, 20 macros in
-registers                      15,611           first synthesis
-clock gates                    144              first synthesis
-standard-cell area             8,452 um2        first synthesis
-SLVT share                     1.0%             first synthesis
-cells                          66,276           synthesis of the complete RTL
-registers                      16,294           synthesis of the complete RTL
-chain loop, macro output to    735 ps, 137 ps   timing of the complete RTL's
-macro address                  slack            netlist, ideal clocks, no wires
-core                           298.08 x 149.04  flow run 1
+instances                      73,203           synthesis at 80 entries, 20
+                                                macros in
+registers                      18,141           synthesis at 80 entries
+clock gates                    160              synthesis at 80 entries
+standard-cell area             9,873 um2        synthesis at 80 entries
+SLVT share                     0.8%             synthesis at 80 entries
+equivalence to the RTL         equivalent       synthesis at 80 entries
+chain loop, macro output to    97 ps of slack   synthesis of the complete RTL,
+macro address                                   ideal clocks, no wires
+standard-cell area, routed     12,626.0 um2     flow run 8, sets the outline
+core                           306.18 x 153.09  flow run 9, frozen outline
                                um
-left column, channel           30.3 um, 7.2 um  flow run 1
-worst setup slack, placed      +44.1 ps         flow run 5, ideal clocks
-worst setup slack, clock tree  +2.9 ps          flow run 5
-worst hold slack, clock tree   +7.2 ps          flow run 5
-detailed-route violations      0                flow run 5, M2 to M7
-worst setup slack, routed      +1.6 ps          flow run 5, extracted, SS
-total negative slack, routed   0                flow run 5
-worst hold slack, routed       +10.6 ps         flow run 5, extracted, FF
-cells, routed                  77,245           flow run 5
-hold cells                     1,912            flow run 5, none on a
-                                                multiplexer-to-macro net
-utilisation, routed            66.06%           flow run 5
-SLVT share, routed             14.9%            flow run 5
-macro clock-pin slew           61 ps            flow run 4, SS, limit 60 ps
+worst setup slack, placed      +38.9 ps         flow run 9, ideal clocks
+utilisation, placed            64.9%            flow run 9
+global-route overflow          0                flow run 9
+worst setup slack, clock tree  +0.4 ps          flow run 9
+worst hold slack, clock tree   +7.2 ps          flow run 9
+detailed-route violations      0                flow run 9
+worst setup slack, routed      +17.1 ps         flow run 9, extracted, SS
+total negative slack, routed   0                flow run 9
+worst hold slack, routed       +6.3 ps          flow run 9, extracted, FF
+cells, routed                  91,538           flow run 9, 2,798 taps
+standard-cell area, routed     12,561.0 um2     flow run 9
+utilisation, routed            65.75%           flow run 9
+SLVT share, routed             12.9%            flow run 9
+hold cells                     2,128            flow run 9, none on the loop's
+                                                address and enable nets
+macro clock-pin slew           67 ps            flow run 9, SS, limit 60 ps
+sign-off slack checks          36 of 36 pass    flow run 9, setup +14.6 ps, hold
+                                                +6.2 ps
+sign-off electrical checks     13 of 13 pass    flow run 9
 scan chains                    15 x 1,082 or    flow run 6, scan shift simulation
                                1,083, and 63    without error
-equivalence to the RTL         equivalent       a routed netlist of the flow's
-                                                rules, scan stitched
 demand lookups a cycle         1.000            testbench run workload
 chained blocks a cycle         1.000            testbench run workload
 demand hit latency             5 cycles         testbench run workload
 ============================== ================ ==================================
+
+The frozen outline of section 14.1 comes from the routed area of flow run 8.
+In flow run 9, 5.1% of the die stood above the detailed router's full
+demand after global routing, worst at 121% at the channel mouth of bank 0's
+first data pairs. The whole sign-off run on flow run 9 has not been made
+yet, and the macro clock-pin slew stays above the 60 ps of finding R7.
+
+Earlier layout runs showed the failures that the flow now avoids. A sign-off
+trial on an identical earlier pass of flow run 8 failed its electrical check
+on 37 clock-gate test-enable pins above 320 ps of slew, on the ``scan_en``
+tree that the layout's timing had held constant, and on 30 inputs without a
+port buffer. Flow run 9 leaves ``scan_en`` free in its timing and keeps the
+port buffers.
 
 A trial of the sign-off command on the routed design of flow run 4 passed
 placement, power grid, macros, parasitics, corners, routing and all 36 slack
