@@ -1,0 +1,9 @@
+run,date UTC,RTL,shadow entries,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,router DRC,cell area um2,cells,utilisation %,SLVT %,record
+1,2026-12-20 05:03,RTL of 04:50 (register port open),64,placement (tree trial),+39.7 ideal,0,+6.5 (tree trial),1 track,n/a,n/a,73500,64.5,9.1,run01_first_placement.rst
+3,2026-12-20 05:30,RTL of 05:15,64,detailed route,-72.0,-4564,-8.8,0 at end,0,n/a,79940,65.9,14.7,run03_first_route.rst
+4,2026-12-20 05:52,RTL of 05:26,64,detailed route + sign-off subset,+9.3 (sign-off),0,+9.8 (sign-off),52 before last passes,0,10810,78171,65.6,14.3,run04_signoff_trial.rst
+5,2026-12-20 06:11,RTL of 05:44,64,GDS,+1.6,0,+10.6,0 at end,0,n/a,77245,66.1,14.9,
+6,2026-12-20 06:45,RTL of 06:07,64,detailed route,+16.0,0,+6.7,0 at end,3,n/a,n/a,67.1,n/a,run07_electrical.rst
+7,2026-12-20 07:13,RTL of 06:35,64,detailed route + sign-off subset,+43.8,0,+7.2,0 at end,0,n/a,82427,65.8,12.9,run07_electrical.rst
+8,2026-12-20 07:45,35000c3 (frozen),80,GDS,+47.9,0,+6.0,0 at end,0,12626.0,91543,65.89,12.1,run08_freeze.rst
+9,2026-12-20 07:55,35000c3 (frozen) + frozen outline,80,GDS + whole sign-off,+17.1,0,+6.3,0,0,see record,91538,65.75,12.9,run09_signoff.rst
