@@ -57,7 +57,7 @@ package tcf_model;
   // ---------------------------------------------------------------------------
   // Guest program and its path
   // ---------------------------------------------------------------------------
-  localparam int MAX_BLOCKS    = 1024;
+  localparam int MAX_BLOCKS    = 2048;
   localparam int POLICY_FIXED  = 0;   // always exit `policy_parameter`
   localparam int POLICY_PERIOD = 1;   // exit 1 on every policy_parameter-th visit
   localparam int POLICY_RANDOM = 2;   // exit 1 with policy_parameter percent

@@ -327,6 +327,7 @@ module tcf_tb;
   int          foreign_block = 0;
   int          foreign_tag = 0;
   int          foreign_context = 0;
+  int          preset_link1 [int];   // initial link of exit 1 in a block's inserts, else none
 
   // ===========================================================================
   // Utility functions
@@ -1411,7 +1412,7 @@ module tcf_tb;
       fill_length      <= guest.length[fill_current.block][7:0];
       fill_kinds       <= guest.kinds_word(fill_current.block);
       fill_link0       <= 14'd0;
-      fill_link1       <= 14'd0;
+      fill_link1       <= preset_link1.exists(fill_current.block) ? preset_link1[fill_current.block][13:0] : 14'd0;
       fill_return_link <= 12'd0;
       fill_tag         <= fill_current.tag[7:0];
       fill_op          <= fill_current.op[1:0];

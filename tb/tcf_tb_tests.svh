@@ -553,6 +553,63 @@
       fail($sformatf("%0d redirects in the trained loop after the flushed resolutions",
                      count_redirect_blocks - redirects_start));
     end
+
+    check_exit_table(loop);
+    check_replacement_sweep(384, 128, loop[0]);
+  endtask
+
+  // Exit table: for each of its four macros, two new blocks in ways 0 and 1
+  // of one set whose index bits 9:8 (set bits 7:6) name that macro enter the
+  // trained loop. Each is inserted with link 1 to itself at confidence 2 and
+  // no link 0, and always leaves by exit 0. With threshold 3 both links stay
+  // below it for two visits, and the path history is 0. The first visit
+  // follows link 1 and redirects. Its resolution trains link 0 at confidence 1
+  // and an exit-table entry for exit 0, which the second visit must find and
+  // follow, so each block redirects to its successor once.
+  task automatic check_exit_table(ref int loop [$]);
+    int index;
+    int blocks [8];
+    int previous [8];
+    int next [8];
+    int redirects_before [8];
+
+    for (int macro = 0; macro < 4; macro++) begin
+      index = 256 * rng.range(0, 1) + 64 * macro + rng.range(0, 63);
+      while (set_used(index)) begin
+        index = 256 * rng.range(0, 1) + 64 * macro + rng.range(0, 63);
+      end
+      for (int way = 0; way < 2; way++) begin
+        blocks[macro * 2 + way]   = guest.add_at(guest.address_for(index, index / 256, 1), 1, rng.range(2, 30));
+        previous[macro * 2 + way] = loop[macro * 6 + way * 3 + 2];
+        preset_link1[blocks[macro * 2 + way]] = (((index << 2) | way) << 3) | (2 << 1) | 1;
+      end
+    end
+    foreach (blocks[i]) begin
+      next[i] = guest.target0[previous[i]];
+      guest.set_exit(blocks[i], 0, KIND_DIRECT, next[i]);
+      guest.set_exit(blocks[i], 1, KIND_DIRECT, blocks[i]);
+      schedule_insert(blocks[i]);
+    end
+    register_write(ADDRESS_CONTROL, 32'h0000_000F);
+    wait_translator_idle(2000);
+    wait_cycles(100);
+    foreach (blocks[i]) begin
+      redirects_before[i] = redirect_count_to(next[i]);
+      guest.set_exit(previous[i], 0, KIND_DIRECT, blocks[i]);
+    end
+    wait_cycles(1200);
+    foreach (blocks[i]) begin
+      if (guest.visits[blocks[i]] < 3) begin
+        fail($sformatf("exit table: block %0d ran %0d times", i, guest.visits[blocks[i]]));
+      end
+      if (redirect_count_to(next[i]) - redirects_before[i] != 1) begin
+        fail($sformatf("exit table: %0d redirects after block %0d, which the trained entry predicts after the first",
+                       redirect_count_to(next[i]) - redirects_before[i], i));
+      end
+      guest.set_exit(previous[i], 0, KIND_DIRECT, next[i]);
+    end
+    register_write(ADDRESS_CONTROL, 32'h0000_000E);
+    wait_cycles(200);
   endtask
 
   // ===========================================================================
@@ -714,6 +771,7 @@
     guest.set_exit(loop[5], 1, KIND_DIRECT, far[11]);
     take_exit_once(loop[5]);
     wait_cycles(300);
+    check_replacement_sweep(128, 128, loop[0]);
   endtask
 
   // ===========================================================================
@@ -842,6 +900,9 @@
 
     check_victims(loop[0]);
     check_every_row(loop[0]);
+
+    // A quarter of the replacement sweep in each of four runs keeps them short
+    check_replacement_sweep(0, 128, loop[0]);
   endtask
 
   function automatic bit set_used(int index);
@@ -945,6 +1006,116 @@
     end
   endtask
 
+  // A loop of six blocks in one way of one bank, for each of the eight data
+  // macros: the chain reads that macro in every cycle while lookups of the
+  // same blocks read their hit way there and their training writes it back
+  task automatic check_every_macro(int home);
+    int loop [$];
+    int index;
+    int filler;
+
+    for (int macro = 0; macro < 8; macro++) begin
+      loop.delete();
+      for (int i = 0; i < 6; i++) begin
+        index = (macro / 4) * 256 + rng.range(0, 255);
+        while (set_used(index)) begin
+          index = (macro / 4) * 256 + rng.range(0, 255);
+        end
+        for (int way = 0; way < macro % 4; way++) begin
+          filler = guest.add_at(guest.address_for(index, macro / 4, 1), 1, rng.range(2, 30));
+          guest.set_exit(filler, 0, KIND_DIRECT, home);
+          guest.set_exit(filler, 1, KIND_DIRECT, home);
+          schedule_insert(filler);
+        end
+        loop.push_back(guest.add_at(guest.address_for(index, macro / 4, 1), 1, rng.range(2, 30)));
+        schedule_insert(loop[i]);
+      end
+      foreach (loop[i]) begin
+        guest.set_exit(loop[i], 0, KIND_DIRECT, loop[(i + 1) % 6]);
+        guest.set_exit(loop[i], 1, KIND_DIRECT, loop[(i + 2) % 6]);
+      end
+      guest.set_policy(loop[3], POLICY_PERIOD, 3);
+      wait_translator_idle(2000);
+      interrupt(loop[0]);
+      wait_cycles(500);
+      if (guest.visits[loop[5]] < 20) begin
+        fail($sformatf("macro check %0d: the loop ran %0d times", macro, guest.visits[loop[5]]));
+      end
+      foreach (loop[i]) begin
+        if (miss_count_of(loop[i]) != 0) begin
+          fail($sformatf("macro check %0d: block %0d of the loop missed", macro, i));
+        end
+      end
+      interrupt(home);
+      wait_cycles(100);
+    end
+  endtask
+
+  // Pseudo-LRU state of the sets first_set to first_set + set_count - 1, by
+  // records alone, one set after the other. Each set gets nine inserts of six
+  // blocks, A B C D A E A F C: the first four fill ways 0 to 3, a repeated
+  // insert touches its own way, and E, F and C again replace ways 2, 3 and 1.
+  // A and E must stay, which fails if the set's state is never updated, if
+  // either pair bit is written by a touch of the other half, or if a pair bit
+  // is stuck.
+  task automatic check_replacement_sweep(int first_set, int set_count, int home);
+    int order [9];
+    int blocks [6];
+    int checks [$];
+    int index;
+    int waited;
+    int latency;
+
+    order = '{0, 1, 2, 3, 0, 4, 0, 5, 2};
+    backend_hold = 1'b1;
+    traffic_on   = 1'b0;
+    wait_cycles(40);
+    wait_translator_idle(3000);
+    schedule_invalidate(RECORD_INV_ALL, 0, 0);
+    wait_translator_idle(3000);
+    for (int offset = 0; offset < set_count; offset++) begin
+      index = (first_set + offset) % 512;
+      for (int i = 0; i < 6; i++) begin
+        blocks[i] = guest.add_at(guest.address_for(index, index / 256, 1), 1, rng.range(2, 30));
+      end
+      foreach (order[i]) begin
+        schedule_insert(blocks[order[i]]);
+      end
+      checks.push_back(blocks[0]);
+      checks.push_back(blocks[4]);
+    end
+    wait_translator_idle(set_count * 60);
+
+    // Look both up as one chain of blocks: each lookup must hit
+    foreach (checks[i]) begin
+      guest.set_exit(checks[i], 0, KIND_DIRECT, (i + 1 < checks.size()) ? checks[i + 1] : home);
+      guest.set_exit(checks[i], 1, KIND_DIRECT, (i + 1 < checks.size()) ? checks[i + 1] : home);
+    end
+    interrupt(checks[0]);
+    $display("INFO replacement sweep: %0d sets written by edge %0d", set_count, edge_number);
+    latency          = backend_latency;
+    backend_latency  = 0;
+    last_commit_edge = edge_number;
+    backend_hold     = 1'b0;
+    traffic_on       = 1'b1;
+    waited           = 0;
+    while (guest.visits[checks[checks.size() - 1]] == 0 && waited < checks.size() * 40) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    if (guest.visits[checks[checks.size() - 1]] == 0) begin
+      fail("replacement sweep: the chain of looked-up blocks was not run to its end");
+    end
+    backend_latency = latency;
+    $display("INFO replacement sweep: %0d blocks looked up by edge %0d", checks.size(), edge_number);
+    foreach (checks[i]) begin
+      if (miss_count_of(checks[i]) != 0) begin
+        fail($sformatf("replacement sweep: block %0d of set %h was replaced, against the pseudo-LRU order",
+                       (i % 2 == 0) ? 0 : 4, guest.fold_index(guest.address[checks[i]], 1)));
+      end
+    end
+  endtask
+
   // ===========================================================================
   // Run: shadow map (R4)
   // ===========================================================================
@@ -1044,6 +1215,9 @@
     int  recursion_caller;
     int  nested [12];
     int  nested_return [11];
+    int  returns_before;
+    int  return_redirects;
+    int  waited;
 
     main[7] = guest.add_block(1, -1, 1, 9);
     main[6] = guest.add_caller(main[7], 0, -1);
@@ -1159,6 +1333,35 @@
     if (side_redirects == 0 || measure_redirects != side_redirects) begin
       fail($sformatf("%0d redirects for %0d mispredicts inside the leaf", measure_redirects, side_redirects));
     end
+
+    // The leaf invalidated under its three callers: a call misses, and the
+    // answering fill restores the stack saved with that miss, with the
+    // caller's return link pushed, so the leaf's return is still predicted.
+    // Redirects before the fill, from blocks read before the invalidate, are
+    // not counted.
+    guest.set_policy(leaf_entry, POLICY_FIXED, 0);
+    wait_cycles(1000);
+    return_redirects = 0;
+    for (int i = 0; i < 6; i++) begin
+      answer_seen_edge.delete(leaf_entry);
+      schedule_invalidate(RECORD_INV, leaf_entry, 0);
+      waited = 0;
+      while (!answer_seen_edge.exists(leaf_entry) && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!answer_seen_edge.exists(leaf_entry)) begin
+        fail("the leaf's miss was not answered");
+      end
+      returns_before = redirect_count_to(main[1]) + redirect_count_to(main[2]) + redirect_count_to(main[5]);
+      wait_cycles(200);
+      return_redirects += redirect_count_to(main[1]) + redirect_count_to(main[2]) + redirect_count_to(main[5])
+                        - returns_before;
+      wait_cycles(100);
+    end
+    if (return_redirects != 0) begin
+      fail($sformatf("%0d return redirects after the fills of a callee that missed", return_redirects));
+    end
   endtask
 
   // ===========================================================================
@@ -1206,6 +1409,10 @@
     end
     measure_window(1500);
     $display("INFO after stalls: %0.3f chained blocks a cycle", rate(measure_chain));
+
+    // The chain loses its data macro to lookups and write-backs of its own blocks
+    check_every_macro(loop[0]);
+    check_replacement_sweep(256, 128, loop[0]);
   endtask
 
   // ===========================================================================
