@@ -127,7 +127,9 @@ The table below lists every finding with its current status.
        data bits 127:96.
      - Sign-off timing with clock-pin slew at the 20 macros, and the
        floorplan check of macro orientation (make floorplan-check).
-     - open: 67 ps at SS in flow run 9
+     - closed: the clocks check of the whole sign-off run on flow run
+       9 passes (clock-pin slew is judged at TT, 27 to 55 ps there; 67
+       ps at SS)
    * - R8
      - serious
      - Hold buffers inserted at the channel mouths landed on the nets

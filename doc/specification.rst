@@ -1526,18 +1526,42 @@ layout checks on flow run 7     placement, power grid, macros, routing and 36
                                 and three scan outputs past their port buffer
 layout checks on flow run 9     electrical (13 of 13) and slack (36 of 36,
                                 setup +14.6 ps, hold +6.2 ps) pass
-mutants on the RTL              21 of 30 caught (70%, 85% needed), 11 of 20
-                                control mutants (55%, 70% needed), before the
-                                testbench's tests for the survivors
+whole run on flow run 9         every check passes but DRC, which finds 14
+                                markers of M7.W.2 and 11,358 of V6.S.1-2-3;
+                                setup +14.6 ps, hold +6.2 ps (runs record of
+                                run 9)
+mutants on the RTL, bench of     21 of 30 caught (70%, 85% needed), 11 of 20
+07:14                           control mutants (55%, 70% needed)
+mutants on the RTL, bench of     27 of 30 caught (90%) and 18 of 20 control
+commit 998effd                  mutants (90%); both bars met
 =============================== ===============================================
 
-The surviving mutants sit in the replacement victim and update logic, in
-directory and exit-table address bits, in the return stack (overflow, restore
-with pushes in flight, guest address), in a partial-tag bit of the
-prediction queue, in a clock-gate enable, in the chain's free flag, in the
-fill unit's idle state and in the restore of a restart's miss. They call for
-tests of victim order with five or more inserts into one set, of lookups
-across every set, way and bank, and of the return stack past twelve entries.
+The five mutants that the final bench leaves are listed below. Three change
+nothing at the ports, by the reasoning given, and two are weaknesses of the
+bench that stay listed.
+
+============================================ ==================================
+Mutant                                       Why it survives
+============================================ ==================================
+return-stack count resets to 4               the first restart after every
+                                             reset empties the stack before
+                                             the chain can use it
+guest-valid bit of stack entry 6 resets to 1 every call resolution that can
+                                             write the entry's pointer first
+                                             rewrites its guest and valid bits
+fill start condition stuck at 1              it reloads the same operation
+                                             and bank from the head record,
+                                             which is unchanged during an
+                                             operation
+stack slot 9 keeps its old guest address     weakness: shows only on a
+after a flush's push                         caller's first call, before its
+                                             return link is trained, when the
+                                             pointer write races the chain
+tag bit 11 of prediction entry 15's          weakness: needs a block at fetch
+exit-table field stuck at 1                  index 15 that trains the exit
+                                             table and is read again with both
+                                             links below the threshold
+============================================ ==================================
 
 18. Measured figures
 ====================
