@@ -128,3 +128,15 @@ min = 0.995
 [[goal]]
 figure = "bench_demand_hit_latency_cycles"
 max = 6
+
+# Outline, fixed at RTL freeze: core 306.18 x 153.09 um from 66% utilisation
+# of the routed cells and macros; the die is the 2:1 rectangle around it
+[[goal]]
+figure = "die_area_um2"
+max = 49556
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.995
+max = 2.005
