@@ -75,12 +75,18 @@ The table below lists every finding with its current status.
        redirected.
      - A return link in the data word, trained when the call resolves
        by a lookup of the return address in a spare bank slot. The
-       chain pushes it on a call and pops it on a return.
-     - Testbench run calls, with a two-block leaf and no return
-       redirect after the first pass.
-     - open: no return redirects, but 0.790 chained blocks a cycle
-       against 1.000 without calls, which the run does not compare
-       yet
+       chain pushes it on a call and pops it on a return. The link of
+       a return exit keeps its first pointer and counts every return
+       as a repeat, so a block with several callers no longer writes
+       back a new pointer at each return and takes the chain's data
+       macro for it.
+     - Testbench run calls: a two-block leaf with three callers, no
+       return redirect after the first pass, and at least 0.995
+       chained blocks a cycle net of the cycles that lookups of the
+       chain's bank take. It measures 0.833, 0.830 and 0.833 blocks a
+       cycle, 1.000 net, in its three windows (0.937, 0.975 and 0.938
+       net before the return-exit rule).
+     - open
    * - R4
      - serious
      - Nothing used the shadow map's result, so 44% of the instances
@@ -325,8 +331,7 @@ The findings below came after the plan was fixed. The model checking of the
 protocol found M1, the testbench found B1 to B3, and writing the
 specification against the RTL found N1, which follows from the fix of S5. B1
 and B2 changed the plan's bank arbitration, so they are recorded here with
-the same care as the review's findings. N1 stays open until the interface
-states how the back end finds its restart's redirect block.
+the same care as the review's findings. N1 stays open until its tests pass.
 
 .. list-table::
    :header-rows: 1
@@ -375,11 +380,15 @@ states how the back end finds its restart's redirect block.
        a chain held at the 32-block limit.
      - A lookup that already hit in D2 reserves no miss slot, and the
        per-macro arbitration of B1 lets lookups and the chain share a bank.
-     - Testbench run miss, which requires 95% of the rate before the miss
-       (R9): 0.959 to 0.973 blocks a cycle between miss and fill with seed
-       3, 1.000 before. Other seeds give 0.901 to 0.948 at some of the four
-       places that the run measures.
-     - open: other seeds below 95%
+       A lookup behind a redirecting miss uses no data word and reads no
+       hit way in D2, so the wrong-path lookups during a miss neither take
+       the chain's macro nor hold the next lookup in D0.
+     - Testbench run miss at eight programs (seeds 3 to 10), which requires
+       95% of the rate before the miss (R9) at each of its 32 places: 0.975
+       to 1.000 blocks a cycle between miss and fill, 1.000 before (0.924
+       to 1.000, with 11 places below 95%, before the lookups behind a miss
+       left out their D2 read).
+     - open
    * - B3
      - serious
      - After an invalidate all, an indirect resolution was redirected from
@@ -406,15 +415,17 @@ states how the back end finds its restart's redirect block.
        written just after the restart's transfer gives the same result. A
        back end that takes the first redirect block for the handler's runs
        and commits the old path.
-     - None yet. The message model assumes that a restart overrides from its
-       transfer edge, so that no older redirect block is offered after it.
-       The RTL could cancel older redirects and empty the fetch queue up to
-       its output register from the restart's transfer on, or the block
-       could report the restart's redirect sequence number.
-     - None yet. Planned: a restart one cycle behind a mispredict with an
-       empty fetch queue, judged by a back-end model that knows only host
-       addresses and the commit rule.
-     - open
+     - A restart overrides every older redirect from its transfer edge, as
+       the message model assumes. While a restart waits in the input queue
+       or D1, no older resolution, shadow redirect or fill flushes or
+       redirects, the fetch queue is kept empty and takes no block, and a
+       block loaded into the output register on the transfer edge is not
+       offered. The interface states that the next block after the one held
+       in the output register is the restart's redirect block.
+     - Planned: testbench run restart and Murphi model case
+       protocol_case7.
+     - open: fixed in the RTL; tests: testbench run restart, Murphi model
+       protocol_case7
 
 4. Changes to the ports
 =======================

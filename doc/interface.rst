@@ -238,10 +238,6 @@ Each resolution that is not dropped looks up ``res_target`` and
    progress or an outstanding miss. A restart is never dropped or flushed
    by an older resolution. A restart whose target misses sends a redirecting
    miss request and stops the chain, and its fill gives the redirect block.
-   A redirect block of an older resolution or fill that is already in the
-   fetch output register, or is decided in the cycles just after the
-   restart's transfer, can still be offered before the restart's own. The
-   back end cannot tell the two apart at the ports (section 3.4).
 2. Before the first restart after a core reset, or ``res_seq`` holds an epoch
    other than the current one: the resolution is dropped.
 3. A miss is outstanding that will redirect (section 3.5): the target is
@@ -269,6 +265,16 @@ A demand hit that redirects (case 5) offers its redirect block on the fetch
 port at most 6 cycles after the resolution's transfer, when the fetch queue
 is empty and no fill takes the bank.
 
+A restart overrides every older redirect. From the edge on which a restart
+is transferred, the block offers no block of an older path other than the one
+held in the fetch output register on that edge (``fetch_valid`` high and not
+transferred on that edge). The next block offered after that, and the first
+after the restart's transfer, is the restart's redirect block, with
+``fetch_redirect`` set. Resolutions transferred before the restart are still
+looked up and may confirm, but no resolution or fill decided after the
+restart's transfer edge flushes or redirects fetch until the restart itself
+does. A later restart overrides an earlier one in the same way.
+
 3.4 Commit rule
 ---------------
 
@@ -277,12 +283,10 @@ when ``res_confirm`` has been seen for the resolution of the block issued
 just before it in the same epoch. A block that precedes a miss is confirmed
 by the redirect that the answering fill causes.
 
-After a restart, this rule is not yet sufficient. An older redirect block can
-still arrive before the restart's own (section 3.3), and both carry
-``fetch_redirect``. The review record lists this as open finding N1. Until it
-is closed, a back end that needs the restart's redirect block exactly must
-send a restart only when every resolution that it sent earlier has been
-confirmed or followed by a redirect block.
+After a restart, the back end discards the block held in the fetch output
+register on the restart's transfer edge, if any, and takes the next block as
+the restart's redirect block (section 3.3). A confirm that arrives between
+the restart's transfer and its redirect block belongs to the older path.
 
 3.5 Misses and fills
 --------------------

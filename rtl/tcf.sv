@@ -619,6 +619,8 @@ module tcf
   pointer_t                chain_restart_pointer;
   logic                    history_restore;
   logic [HISTORY_BITS-1:0] history_value;
+  logic                    restart_taken;
+  logic                    restart_hold;
   logic                    redirect_valid;
   logic [HOST_BITS-1:0]    redirect_host;
   logic [LENGTH_BITS-1:0]  redirect_length;
@@ -704,6 +706,8 @@ module tcf
     .chain_pointer            (chain_restart_pointer),
     .history_restore          (history_restore),
     .history_value            (history_value),
+    .restart_taken            (restart_taken),
+    .restart_hold             (restart_hold),
     .redirect_valid           (redirect_valid),
     .redirect_host            (redirect_host),
     .redirect_length          (redirect_length),
@@ -830,6 +834,8 @@ module tcf
     .enq_low_confidence   (enq_low_confidence),
     .space                (fetch_space),
     .flush                (flush),
+    .restart_taken        (restart_taken),
+    .restart_hold         (restart_hold),
     .fetch_valid          (fetch_valid),
     .fetch_ready          (fetch_ready),
     .fetch_addr           (fetch_addr),

@@ -18,6 +18,8 @@ module tcf_fetch_out #(
   input  logic        enq_low_confidence,
   output logic        space,
   input  logic        flush,
+  input  logic        restart_taken,
+  input  logic        restart_hold,
 
   // Host fetch port
   output logic        fetch_valid,
@@ -72,8 +74,10 @@ module tcf_fetch_out #(
   // A flush empties the queue behind the output register. The block that
   // arrives with the flush then finds the queue empty and goes straight to a
   // free output register, so a redirect block is offered in the next cycle.
+  // While a restart is on hold the queue is kept empty and takes no block.
   logic                  taken;
   logic                  out_free;
+  logic                  clear;
   logic                  head_valid;
   logic                  pop;
   logic                  direct;
@@ -82,13 +86,14 @@ module tcf_fetch_out #(
 
   assign taken      = fetch_valid && fetch_ready;
   assign out_free   = !out_valid || taken;
-  assign head_valid = !flush && (count != '0);
+  assign clear      = flush || restart_hold;
+  assign head_valid = !clear && (count != '0);
   assign pop        = out_free && head_valid;
-  assign direct     = out_free && !head_valid && enq_valid;
-  assign push       = enq_valid && !direct;
+  assign direct     = out_free && !head_valid && enq_valid && !restart_hold;
+  assign push       = enq_valid && !direct && !restart_hold;
 
   always_comb begin
-    if (flush) begin
+    if (clear) begin
       count_next = COUNT_BITS'(push);
     end else begin
       count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
@@ -113,7 +118,7 @@ module tcf_fetch_out #(
       count         <= '0;
       space         <= 1'b1;
     end else begin
-      if (flush) begin
+      if (clear) begin
         read_pointer  <= '0;
         write_pointer <= push ? advance('0) : '0;
       end else begin
@@ -125,7 +130,7 @@ module tcf_fetch_out #(
         end
       end
       count <= count_next;
-      space <= 32'(count_next) < DEPTH;
+      space <= (32'(count_next) < DEPTH) && !restart_hold;
     end
   end
 
@@ -143,15 +148,18 @@ module tcf_fetch_out #(
   // ---------------------------------------------------------------------------
   // Output register
   // ---------------------------------------------------------------------------
+  // A block loaded on the edge that takes a restart belongs to the older
+  // path and is not offered. The late port handshake reaches the valid bit
+  // alone.
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
       out_block <= '0;
     end else if (pop) begin
-      out_valid <= 1'b1;
+      out_valid <= !restart_taken;
       out_block <= queue[read_pointer];
     end else if (direct) begin
-      out_valid <= 1'b1;
+      out_valid <= !restart_taken;
       out_block <= enq_block;
     end else if (taken) begin
       out_valid <= 1'b0;

@@ -98,6 +98,8 @@ module tcf_lookup
   output pointer_t                     chain_pointer,
   output logic                         history_restore,
   output logic [HISTORY_BITS-1:0]      history_value,
+  output logic                         restart_taken,
+  output logic                         restart_hold,
 
   // Redirect block
   output logic                         redirect_valid,
@@ -340,6 +342,29 @@ module tcf_lookup
   end
 
   // ---------------------------------------------------------------------------
+  // Restarts in flight
+  // ---------------------------------------------------------------------------
+  // A restart overrides every older redirect from its transfer on. While a
+  // restart waits in the queue or D1, the decision in D3, a shadow redirect
+  // and a fill neither flush nor redirect, and the fetch queue takes no
+  // block, so the restart's own redirect block is the next one offered.
+  logic [2:0] restart_count;
+  logic [2:0] restart_count_next;
+
+  assign restart_taken      = transfer && res_restart;
+  assign restart_count_next = restart_count + 3'(restart_taken) - 3'(d1_valid && d1.restart);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      restart_count <= '0;
+      restart_hold  <= 1'b0;
+    end else begin
+      restart_count <= restart_count_next;
+      restart_hold  <= restart_count_next != '0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // D2: tag compare, word select, prediction read
   // ---------------------------------------------------------------------------
   dir_word_t    way_word [WAYS];
@@ -370,16 +395,22 @@ module tcf_lookup
   assign lookup_pointer = '{bank: d1_bank, set: d1_set, way: lookup_way};
 
   // A lookup whose data macros were taken in D1 reads the hit way at the end
-  // of D2 and has its word in D3
+  // of D2 and has its word in D3. A lookup behind a redirecting miss only
+  // looks up and uses no word, so it skips that read and leaves the macro to
+  // the chain. Not while a restart is on hold, because the fill may then end
+  // the miss without a flush and the lookup would decide with authority. A
+  // restart in D1 is on hold itself, so it always reads its word.
   logic         d1_data_read;
+  logic         d1_word_needed;
   logic [127:0] lookup_word;
 
   always_ff @(posedge clk) begin
     d1_data_read <= demand_data_read;
   end
 
-  assign demand_data_possible = (d1_valid && !d1_data_read) ? (d1_bank ? 2'b10 : 2'b01) : 2'b00;
-  assign demand_data_valid    = d1_valid && lookup_hit && !d1_data_read;
+  assign d1_word_needed       = !redirect_outstanding || restart_hold;
+  assign demand_data_possible = (d1_valid && !d1_data_read && d1_word_needed) ? (d1_bank ? 2'b10 : 2'b01) : 2'b00;
+  assign demand_data_valid    = d1_valid && lookup_hit && !d1_data_read && d1_word_needed;
   assign demand_data_macro = {d1_bank, lookup_way};
   assign demand_data_set   = d1_set;
   assign lookup_word       = freshest(lookup_pointer, data_read_data[{d1_bank, lookup_way}],
@@ -403,6 +434,7 @@ module tcf_lookup
   resolution_t            d2;
   logic [127:0]           d2_read_word;
   logic                   d2_fallback;
+  logic                   d2_word_read;
   pointer_t               d2_pointer;
   logic                   d2_stale;
   logic                   d2_shadow_done;
@@ -428,6 +460,7 @@ module tcf_lookup
     d2              <= d1;
     d2_read_word    <= lookup_word;
     d2_fallback     <= demand_data_valid;
+    d2_word_read    <= d1_data_read || d1_word_needed;
     d2_doomed       <= d1_doomed;
     d2_hit          <= lookup_hit;
     d2_pointer      <= lookup_pointer;
@@ -445,6 +478,7 @@ module tcf_lookup
   // ---------------------------------------------------------------------------
   logic       fill_flush;
   logic       restart_now;
+  logic       restart_lead;
   logic       killed;
   logic       epoch_match;
   logic       dropped;
@@ -468,9 +502,11 @@ module tcf_lookup
   assign d2_word = d2_fallback ? data_read_data[{d2_pointer.bank, d2_pointer.way}] : d2_read_word;
   assign d2_data = data_word_t'(d2_word);
 
-  // A restart overrides the redirect of a fill in the same cycle
-  assign restart_now = d2_valid && d2.restart;
-  assign fill_flush  = insert_write && answer_redirect && !restart_now;
+  // A restart overrides the redirect of a fill in the same cycle. Only the
+  // last restart in flight flushes.
+  assign restart_now  = d2_valid && d2.restart;
+  assign restart_lead = restart_now && !restart_hold;
+  assign fill_flush   = insert_write && answer_redirect && !restart_now && !restart_hold;
 
   assign killed        = fill_flush && !d2.restart;
   assign epoch_match   = d2.seq[SEQ_BITS-1:INDEX_BITS] == epoch;
@@ -493,9 +529,9 @@ module tcf_lookup
 
   assign prediction_right  = following_valid && (following_pointer == d2_pointer) && !following_stale;
   assign confirm           = authoritative && hit_fresh && prediction_right;
-  assign redirect_now      = authoritative && d2_hit && !confirm;
-  assign miss_redirect_now = authoritative && !d2_hit;
-  assign flush_demand      = redirect_now || restart_now;
+  assign redirect_now      = authoritative && !restart_hold && d2_hit && !confirm;
+  assign miss_redirect_now = authoritative && !restart_hold && !d2_hit;
+  assign flush_demand      = redirect_now || restart_lead;
 
   assign pred_free       = active;
   assign pred_free_index = d2.seq[INDEX_BITS-1:0];
@@ -514,6 +550,7 @@ module tcf_lookup
                         && !redirect_outstanding
                         && (d1.kind == KIND_INDIRECT)
                         && shadow_hit
+                        && !restart_hold
                         && !flush_demand
                         && !fill_flush
                         && !miss_redirect_now;
@@ -526,7 +563,7 @@ module tcf_lookup
   assign miss_allocate      = !d2_hit && (lookup_only || authoritative || restart_now || shadow_after);
   assign miss_target        = d2.target;
   assign miss_context       = d2.context_id;
-  assign miss_redirect      = miss_redirect_now || restart_now;
+  assign miss_redirect      = miss_redirect_now || restart_lead;
   assign miss_chain_restart = shadow_after;
 
   // ---------------------------------------------------------------------------
@@ -558,10 +595,20 @@ module tcf_lookup
   assign old_link = d2.exit_taken ? held_data.link1 : held_data.link0;
   assign old_kind = d2.exit_taken ? held_data.kind1 : held_data.kind0;
 
+  // The chain takes a return exit's target from the return stack, never from
+  // its link, so a return exit keeps its first pointer and every return
+  // counts as a repeat. Otherwise a block with several callers would write
+  // back a new pointer on each return.
+  logic link_repeat;
+
+  assign link_repeat = old_link.valid
+                    && ((old_link.pointer == d2_pointer)
+                        || ((old_kind == KIND_RETURN) && (d2.kind == KIND_RETURN)));
+
   always_comb begin
-    new_link.pointer = d2_pointer;
+    new_link.pointer = link_repeat ? old_link.pointer : d2_pointer;
     new_link.valid   = 1'b1;
-    if (old_link.valid && (old_link.pointer == d2_pointer)) begin
+    if (link_repeat) begin
       new_link.confidence = (old_link.confidence == 2'd3) ? 2'd3 : old_link.confidence + 2'd1;
     end else begin
       new_link.confidence = 2'd1;
@@ -855,7 +902,7 @@ module tcf_lookup
   assign shadow_restore.push_guest = '0;
 
   always_ff @(posedge clk) begin
-    if (miss_redirect_now || restart_now) begin
+    if (miss_redirect_now || restart_lead) begin
       miss_restore <= demand_restore;
     end
   end
@@ -982,7 +1029,7 @@ module tcf_lookup
     if (reset) begin
       held_valid <= 1'b0;
     end else if (d3_load) begin
-      held_valid <= hit_fresh;
+      held_valid <= hit_fresh && !restart_hold;
     end else if (fill_flush) begin
       held_valid <= 1'b1;
     end else if (report_hits(report, held_pointer)) begin
@@ -1050,7 +1097,7 @@ module tcf_lookup
       event_redirect     <= 1'b0;
       event_shadow       <= 1'b0;
     end else begin
-      event_parity_error <= d2_valid && d2_hit && (data_parity(d2_data) != d2_data.parity);
+      event_parity_error <= d2_valid && d2_hit && d2_word_read && (data_parity(d2_data) != d2_data.parity);
       event_dropped      <= dropped;
       event_redirect     <= redirect_valid;
       event_shadow       <= shadow_redirect;
