@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=epochs +seed=2",
-      "+test=miss +seed=3",
+      "+test=miss +seed=3 +draws=8",
       "+test=fills +seed=4",
       "+test=shadow +seed=5",
       "+test=calls +seed=6",
@@ -73,8 +73,8 @@
       "+test=core_reset +seed=8",
       "+test=reg_port +seed=9",
       "+test=cases +seed=10",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +draws=2",
+      "+test=restart +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -327,6 +327,7 @@ module tcf_tb;
   int          foreign_block = 0;
   int          foreign_tag = 0;
   int          foreign_context = 0;
+  int          preset_link0 [int];   // initial link of exit 0 in a block's inserts, else none
   int          preset_link1 [int];   // initial link of exit 1 in a block's inserts, else none
 
   // ===========================================================================
@@ -1411,7 +1412,7 @@ module tcf_tb;
                           translations.version_host[fill_current.version][31:0] : rng.next();
       fill_length      <= guest.length[fill_current.block][7:0];
       fill_kinds       <= guest.kinds_word(fill_current.block);
-      fill_link0       <= 14'd0;
+      fill_link0       <= preset_link0.exists(fill_current.block) ? preset_link0[fill_current.block][13:0] : 14'd0;
       fill_link1       <= preset_link1.exists(fill_current.block) ? preset_link1[fill_current.block][13:0] : 14'd0;
       fill_return_link <= 12'd0;
       fill_tag         <= fill_current.tag[7:0];
@@ -1491,5 +1492,6 @@ module tcf_tb;
 
   `include "tcf_tb_registers.svh"
   `include "tcf_tb_tests.svh"
+  `include "tcf_tb_restart.svh"
 
 endmodule

@@ -100,7 +100,8 @@
     send_restart(block, 1'b1);
   endtask
 
-  task automatic finish_run();
+  // Traffic stopped, credits and registers checked, totals printed
+  task automatic end_checks();
     logic [31:0] value;
     traffic_on   = 1'b0;
     answers_held = 1'b0;
@@ -115,12 +116,137 @@
              edge_number, commits, count_redirects, count_shadow, count_misses, count_resolutions, count_dropped);
     $display("INFO sources chain %0d demand %0d shadow %0d stack %0d, low confidence %0d",
              source_count[0], source_count[1], source_count[2], source_count[3], low_confidence_count);
+  endtask
+
+  task automatic finish_run();
+    end_checks();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors", error_count);
     end
     $finish;
+  endtask
+
+  // ===========================================================================
+  // Chain cycles lost to lookups on the chain's bank
+  // ===========================================================================
+  // A lookup whose D1 meets a chain read of another set on its own bank reads
+  // its hit way in D2, ahead of the chain (specification, section 5). The
+  // throughput target excludes such cycles. From the ports: a chained block was
+  // read in the cycle before its offer, and a lookup is in D1 in some cycle
+  // after its transfer, while the input queue holds it, so it is one of the
+  // three resolutions transferred last.
+  localparam int CONFLICT_HISTORY = 64;
+
+  bit     conflict_watch      = 1'b0;
+  longint conflict_cycles     = 0;
+  longint conflict_bubbles    = 0;
+  int     chain_read_bank [CONFLICT_HISTORY];
+  int     chain_read_set  [CONFLICT_HISTORY];
+  longint lookup_edges [$];
+  int     lookup_banks [$];
+  int     lookup_sets  [$];
+  longint chain_last_read     = -1;
+  int     chain_last_seq      = 0;
+  bit     fetch_offer_held    = 1'b0;
+  longint fetch_ready_low     = -100;
+
+  task automatic conflict_clear();
+    conflict_cycles  = 0;
+    conflict_bubbles = 0;
+  endtask
+
+  // The chain waited for `bank`:`set` in the cycle before `cycle`, or read
+  // another block of that bank there, while a lookup of the bank was in D1
+  function automatic bit lost_to_lookup(longint cycle, int bank, int set, longint gap_start);
+    int candidates;
+    int slot;
+    candidates = 0;
+    slot       = int'((cycle - 1) % CONFLICT_HISTORY);
+    for (int i = lookup_edges.size() - 1; i >= 0 && candidates < 3; i--) begin
+      if (lookup_edges[i] <= cycle - 3) begin
+        candidates++;
+        if (lookup_banks[i] == bank) begin
+          if (cycle - 1 >= gap_start && set != lookup_sets[i]) begin
+            return 1'b1;
+          end
+          if (cycle - 1 < gap_start && chain_read_bank[slot] == bank && chain_read_set[slot] != lookup_sets[i]) begin
+            return 1'b1;
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void note_chain_read(longint cycle);
+    int version;
+    int block;
+    int index;
+    int slot;
+    version = translations.version_of_host(fetch_addr[31:0]);
+    block   = (version >= 0) ? translations.version_block[version] : 0;
+    index   = guest.fold_index(guest.address[block], guest.context_id[block]);
+    slot    = int'(cycle % CONFLICT_HISTORY);
+    chain_read_bank[slot] = index / 256;
+    chain_read_set[slot]  = index % 256;
+    if (conflict_watch && chain_last_read >= 0 && cycle - chain_last_read < CONFLICT_HISTORY / 2 &&
+        fetch_seq == ((chain_last_seq & 8'hE0) | ((chain_last_seq + 1) & 31))) begin
+      for (longint gap = chain_last_read + 1; gap < cycle; gap++) begin
+        conflict_bubbles++;
+        if (lost_to_lookup(gap, index / 256, index % 256, chain_last_read + 1)) begin
+          conflict_cycles++;
+        end
+      end
+    end
+    chain_last_read = cycle;
+    chain_last_seq  = fetch_seq;
+  endfunction
+
+  // Sampled between edges; a block offered after a fetch stall may have waited
+  // in the fetch queue, so its read cycle is unknown
+  always @(negedge clk) begin
+    if (fetch_ready !== 1'b1) begin
+      fetch_ready_low = edge_number;
+    end
+    if (res_valid === 1'b1 && res_ready === 1'b1) begin
+      int index;
+      index = guest.fold_index(res_target, res_context);
+      lookup_edges.push_back(edge_number);
+      lookup_banks.push_back(index / 256);
+      lookup_sets.push_back(index % 256);
+      if (lookup_edges.size() > 8) begin
+        void'(lookup_edges.pop_front());
+        void'(lookup_banks.pop_front());
+        void'(lookup_sets.pop_front());
+      end
+    end
+    chain_read_bank[int'((edge_number + 2) % CONFLICT_HISTORY)] = -1;
+    if (fetch_valid === 1'b1 && !fetch_offer_held) begin
+      if (fetch_redirect === 1'b1 || edge_number - fetch_ready_low < 8) begin
+        chain_last_read = -1;
+      end else begin
+        note_chain_read(edge_number - 1);
+      end
+    end
+    fetch_offer_held = (fetch_valid === 1'b1) && (fetch_ready !== 1'b1);
+  end
+
+  // A trained window: chained blocks a cycle net of the cycles lost to
+  // lookups on the chain's bank, which the throughput target excludes
+  task automatic measure_chain_window(string where, int cycles, real limit);
+    real net;
+    conflict_clear();
+    conflict_watch = 1'b1;
+    measure_window(cycles);
+    conflict_watch = 1'b0;
+    net = real'(measure_blocks - measure_redirects) / real'(measure_edges - conflict_cycles);
+    $display("INFO %s: %0.3f blocks a cycle, %0d redirects, %0d cycles without a chained block, %0d of them lost to lookups on the chain's bank, %0.3f net of them",
+             where, rate(measure_blocks), measure_redirects, conflict_bubbles, conflict_cycles, net);
+    if (net < limit) begin
+      fail($sformatf("%s: %0.3f chained blocks a cycle net of bank conflicts, limit %0.3f", where, net, limit));
+    end
   endtask
 
   // ===========================================================================
@@ -328,7 +454,10 @@
     end
   endtask
 
-  task automatic test_random();
+  // One draw of random traffic. The first powers the block on. A later one
+  // holds the reset of new_program six cycles longer, as power_on does, so
+  // its random stream and traffic match a run of its own seed.
+  task automatic random_draw(longint unsigned draw_seed, bit first);
     int          ring [$];
     int          handlers [$];
     int          handler;
@@ -353,7 +482,15 @@
     duplicate_percent      = 15;
     miss_ready_percent     = rng.range(60, 100);
     backend_lazy           = rng.chance(50);
-    power_on();
+    if (first) begin
+      power_on();
+    end else begin
+      stale_per_redirect = 0;
+      fetch_stall_left   = 0;
+      wait_cycles(6);
+      core_release(0);
+      last_commit_edge = edge_number;
+    end
     traffic_on = 1'b1;
 
     ticks = 0;
@@ -386,10 +523,10 @@
       if (rng.chance(3)) begin
         register_post(1'b1, ADDRESS_REGION, rng.range(0, 4095));
       end
-      if (seed % 2 == 0 && ticks == 90) begin
+      if (draw_seed % 2 == 0 && ticks == 90) begin
         core_reset(rng.range(0, 8), rng.range(0, 5));
       end
-      if (seed % 2 == 0 && ticks == 120) begin
+      if (draw_seed % 2 == 0 && ticks == 120) begin
         reg_rst_n = 1'b0;
         wait_cycles(30);
         reg_rst_n = 1'b1;
@@ -398,6 +535,20 @@
     end
     register_wait_idle();
     register_read(ADDRESS_DROPPED, value);
+  endtask
+
+  // Draws of the seeds from the run's own on, each checked at its end
+  task automatic test_random();
+    int draws;
+    if (!$value$plusargs("draws=%d", draws)) begin
+      draws = 1;
+    end
+    random_draw(seed, 1'b1);
+    for (int draw = 1; draw < draws; draw++) begin
+      end_checks();
+      new_program(seed + draw);
+      random_draw(seed + draw, 1'b0);
+    end
   endtask
 
   // ===========================================================================
@@ -556,6 +707,81 @@
 
     check_exit_table(loop);
     check_replacement_sweep(384, 128, loop[0]);
+    check_exit_table_entries();
+  endtask
+
+  // Exit-table training from every prediction entry. Block B closes a ring of
+  // 36 trained blocks and always leaves by exit 0. Each insert gives it link 0
+  // at confidence 0 and link 1 to itself at confidence 2, so with threshold 3
+  // its exit-table entry decides its next visits. A restart i blocks ahead of
+  // B, from a parking loop that keeps the chain off B during the insert, puts
+  // B's first visit at fetch index i with path history 0. Its resolution
+  // trains the entry from prediction entry i, and the next visit, one ring
+  // later, must still find the entry: else link 1's weight sends it to exit 1
+  // and it redirects.
+  task automatic check_exit_table_entries();
+    int ring [36];
+    int park [2];
+    int block;
+    int index;
+    int first_index;
+    int redirects_before;
+
+    first_index = rng.range(0, 511);
+    while (set_used(first_index)) begin
+      first_index = rng.range(0, 511);
+    end
+    ring[0] = guest.add_at(guest.address_for(first_index, first_index / 256, 1), 1, rng.range(2, 30));
+    for (int i = 1; i < 36; i++) begin
+      ring[i] = guest.add_block(i % 2, -1, 1, rng.range(2, 30));
+    end
+    index = rng.range(0, 511);
+    while (set_used(index)) begin
+      index = rng.range(0, 511);
+    end
+    block = guest.add_at(guest.address_for(index, index / 256, 1), 1, rng.range(2, 30));
+    preset_link0[block] = ((first_index << 2) << 3) | 1;
+    preset_link1[block] = ((index << 2) << 3) | (2 << 1) | 1;
+    park[0] = guest.add_block(0, -1, 1, rng.range(2, 30));
+    park[1] = guest.add_block(1, -1, 1, rng.range(2, 30));
+    for (int i = 0; i < 35; i++) begin
+      guest.set_exit(ring[i], 0, KIND_DIRECT, ring[i + 1]);
+      guest.set_exit(ring[i], 1, KIND_DIRECT, ring[i + 1]);
+    end
+    guest.set_exit(ring[35], 0, KIND_DIRECT, block);
+    guest.set_exit(ring[35], 1, KIND_DIRECT, block);
+    guest.set_exit(block, 0, KIND_DIRECT, ring[0]);
+    guest.set_exit(block, 1, KIND_DIRECT, block);
+    for (int i = 0; i < 2; i++) begin
+      guest.set_exit(park[i], 0, KIND_DIRECT, park[1 - i]);
+      guest.set_exit(park[i], 1, KIND_DIRECT, park[1 - i]);
+      schedule_insert(park[i]);
+    end
+    foreach (ring[i]) begin
+      schedule_insert(ring[i]);
+    end
+    schedule_insert(block);
+    register_write(ADDRESS_CONTROL, 32'h0000_000F);
+    wait_translator_idle(2000);
+    interrupt(ring[0]);
+    wait_cycles(1500);
+
+    for (int position = 1; position < 32; position++) begin
+      interrupt(park[0]);
+      wait_cycles(100);
+      schedule_insert(block);
+      wait_translator_idle(2000);
+      wait_cycles(20);
+      redirects_before = redirect_count_to(ring[0]);
+      interrupt(ring[36 - position]);
+      wait_cycles(150);
+      if (redirect_count_to(ring[0]) != redirects_before) begin
+        fail($sformatf("exit table: %0d redirects after the block first run at fetch index %0d, whose trained entry predicts it",
+                       redirect_count_to(ring[0]) - redirects_before, position));
+      end
+    end
+    register_write(ADDRESS_CONTROL, 32'h0000_000E);
+    wait_cycles(200);
   endtask
 
   // Exit table: for each of its four macros, two new blocks in ways 0 and 1
@@ -615,19 +841,7 @@
   // ===========================================================================
   // Run: miss (R9, R2 refill, four misses, fill matching)
   // ===========================================================================
-  task automatic test_miss();
-    int     loop [$];
-    int     far [$];
-    longint miss_edge;
-    longint offers_at_miss;
-    longint answer_edge;
-    longint low_before;
-    real    fetch_rate;
-    real    chain_rate;
-    bit     found;
-    int     open_tag;
-    int     redirects_before;
-
+  function automatic void build_miss_program(ref int loop [$], ref int far [$]);
     build_loop(32, loop);
     for (int i = 0; i < 20; i++) begin
       far.push_back(guest.add_block(i % 2, -1, 1, rng.range(2, 40)));
@@ -643,8 +857,42 @@
     backend_latency  = 6;
     answer_delay_min = 70;
     answer_delay_max = 80;
-    power_on();
-    traffic_on = 1'b1;
+  endfunction
+
+  // Fetch from the miss request to its fill, against the rate before it
+  task automatic measure_miss_rate(int from_block, int missing, real chain_rate, string where);
+    longint miss_edge;
+    longint offers_at_miss;
+    longint answer_edge;
+    real    fetch_rate;
+    real    net_rate;
+    bit     found;
+    fork
+      take_exit_once(from_block);
+    join_none
+    wait_miss_for(missing, 3000, found);
+    miss_edge      = edge_number;
+    offers_at_miss = offers_total;
+    conflict_clear();
+    conflict_watch = 1'b1;
+    while (!answer_seen_edge.exists(missing) && edge_number < miss_edge + 400) begin
+      @(negedge clk);
+    end
+    conflict_watch = 1'b0;
+    answer_edge = edge_number;
+    fetch_rate  = real'(offers_total - offers_at_miss) / real'(answer_edge - miss_edge);
+    net_rate    = real'(offers_total - offers_at_miss) / real'(answer_edge - miss_edge - conflict_cycles);
+    $display("INFO blocks per cycle between miss and fill %0.3f %s, before the miss %0.3f; %0d cycles without a chained block, %0d of them lost to lookups on the chain's bank, %0.3f net of them",
+             fetch_rate, where, chain_rate, conflict_bubbles, conflict_cycles, net_rate);
+    if (fetch_rate < 0.95 * chain_rate) begin
+      fail($sformatf("fetch ran at %0.3f blocks a cycle while a miss was outstanding, %0.3f before",
+                     fetch_rate, chain_rate));
+    end
+  endtask
+
+  // The fetch rate during a miss at the four places, each in a trained loop
+  task automatic miss_rates(ref int loop [$], ref int far [$]);
+    real chain_rate;
     run_until_steady(30);
     measure_window(512);
     chain_rate = rate(measure_blocks);
@@ -652,22 +900,7 @@
     // Miss while fetch goes on down the chain; a second miss goes out meanwhile
     wrong_targets.delete();
     wrong_targets.push_back(far[1]);
-    fork
-      take_exit_once(loop[5]);
-    join_none
-    wait_miss_for(far[0], 3000, found);
-    miss_edge      = edge_number;
-    offers_at_miss = offers_total;
-    while (!answer_seen_edge.exists(far[0]) && edge_number < miss_edge + 400) begin
-      @(negedge clk);
-    end
-    answer_edge = edge_number;
-    fetch_rate  = real'(offers_total - offers_at_miss) / real'(answer_edge - miss_edge);
-    $display("INFO blocks per cycle between miss and fill %0.3f, before the miss %0.3f", fetch_rate, chain_rate);
-    if (fetch_rate < 0.95 * chain_rate) begin
-      fail($sformatf("fetch ran at %0.3f blocks a cycle while a miss was outstanding, %0.3f before",
-                     fetch_rate, chain_rate));
-    end
+    measure_miss_rate(loop[5], far[0], chain_rate, "(from loop block 5)");
     if (!miss_count_for.exists(guest.address[far[1]])) begin
       fail("no second miss request while the first was outstanding");
     end
@@ -684,25 +917,48 @@
       wrong_targets.delete();
       wrong_targets.push_back(far[13 + place * 2]);
       run_until_steady(10);
-      fork
-        take_exit_once(loop[12 + place * 7]);
-      join_none
-      wait_miss_for(far[12 + place * 2], 3000, found);
-      miss_edge      = edge_number;
-      offers_at_miss = offers_total;
-      while (!answer_seen_edge.exists(far[12 + place * 2]) && edge_number < miss_edge + 400) begin
-        @(negedge clk);
-      end
-      answer_edge = edge_number;
-      fetch_rate  = real'(offers_total - offers_at_miss) / real'(answer_edge - miss_edge);
-      $display("INFO blocks per cycle between miss and fill %0.3f (from loop block %0d)", fetch_rate, 12 + place * 7);
-      if (fetch_rate < 0.95 * chain_rate) begin
-        fail($sformatf("fetch ran at %0.3f blocks a cycle while a miss was outstanding, %0.3f before",
-                       fetch_rate, chain_rate));
-      end
+      measure_miss_rate(loop[12 + place * 7], far[12 + place * 2], chain_rate,
+                        $sformatf("(from loop block %0d)", 12 + place * 7));
       wait_cycles(300);
     end
     run_until_steady(10);
+  endtask
+
+  // A new program drawn from `draw_seed`, behind a core reset that empties
+  // the table and a translator reset
+  task automatic new_program(longint unsigned draw_seed);
+    traffic_on   = 1'b0;
+    answers_held = 1'b0;
+    wait_cycles(100);
+    wait_translator_idle(6000);
+    rst_n = 1'b0;
+    translator_reset();
+    wait_cycles(8);
+    rng          = new(draw_seed);
+    guest        = new(draw_seed);
+    translations = new(guest);
+    committed_position = 0;
+    answer_seen_edge.delete();
+    redirects_to.delete();
+    miss_count_for.delete();
+    preset_link1.delete();
+    wrong_targets.delete();
+    $display("INFO program of seed %0d", draw_seed);
+  endtask
+
+  task automatic test_miss();
+    int     loop [$];
+    int     far [$];
+    longint low_before;
+    bit     found;
+    int     open_tag;
+    int     redirects_before;
+    int     draws;
+
+    build_miss_program(loop, far);
+    power_on();
+    traffic_on = 1'b1;
+    miss_rates(loop, far);
 
     // Relookup of the filled block after its first resolution trained it
     answer_delay_min = 10;
@@ -772,6 +1028,21 @@
     take_exit_once(loop[5]);
     wait_cycles(300);
     check_replacement_sweep(128, 128, loop[0]);
+
+    // The miss rate again with programs of the next seeds
+    if (!$value$plusargs("draws=%d", draws)) begin
+      draws = 1;
+    end
+    for (int draw = 1; draw < draws; draw++) begin
+      new_program(seed + draw);
+      loop.delete();
+      far.delete();
+      build_miss_program(loop, far);
+      core_release(0);
+      last_commit_edge = edge_number;
+      traffic_on       = 1'b1;
+      miss_rates(loop, far);
+    end
   endtask
 
   // ===========================================================================
@@ -1202,6 +1473,8 @@
   // ===========================================================================
   // Run: calls and returns (R3, return-stack overflow)
   // ===========================================================================
+  localparam real CHAIN_NET_LIMIT = 0.995;
+
   task automatic test_calls();
     int  main [8];
     int  leaf_entry;
@@ -1289,9 +1562,8 @@
 
     // Calls and returns with a two-block leaf: no redirect once trained
     wait_cycles(3000);
-    measure_window(3000);
-    $display("INFO calls: %0.3f blocks a cycle, %0d redirects, return-stack blocks %0d",
-             rate(measure_blocks), measure_redirects, source_count[SOURCE_STACK]);
+    measure_chain_window("calls", 3000, CHAIN_NET_LIMIT);
+    $display("INFO return-stack blocks %0d", source_count[SOURCE_STACK]);
     if (measure_redirects != 0) begin
       fail($sformatf("%0d redirects in the trained call and return loop", measure_redirects));
     end
@@ -1304,8 +1576,7 @@
     guest.set_call(recursion_caller, 0, nested[0], main[6]);
     guest.set_exit(main[5], 0, KIND_DIRECT, recursion_caller);
     wait_cycles(3000);
-    measure_window(2000);
-    $display("INFO 12 frames: %0.3f blocks a cycle, %0d redirects", rate(measure_blocks), measure_redirects);
+    measure_chain_window("12 frames", 2000, CHAIN_NET_LIMIT);
     if (measure_redirects != 0) begin
       fail($sformatf("%0d redirects in nested calls 12 frames deep", measure_redirects));
     end
@@ -1315,8 +1586,7 @@
     wait_cycles(5000);
     guest.set_exit(main[5], 0, KIND_DIRECT, main[6]);
     wait_cycles(1500);
-    measure_window(1500);
-    $display("INFO after overflow: %0.3f blocks a cycle, %0d redirects", rate(measure_blocks), measure_redirects);
+    measure_chain_window("after overflow", 1500, CHAIN_NET_LIMIT);
     if (measure_redirects != 0) begin
       fail($sformatf("%0d redirects after the recursion ended", measure_redirects));
     end
@@ -1361,6 +1631,83 @@
     end
     if (return_redirects != 0) begin
       fail($sformatf("%0d return redirects after the fills of a callee that missed", return_redirects));
+    end
+
+    check_first_calls();
+  endtask
+
+  // A caller's first call redirects to its callee, and the flush pushes the
+  // caller's untrained return link with its guest return address. The
+  // return-address lookup then writes the pointer it finds into that entry,
+  // ahead of the chain, which runs a ten-block callee. A restart and a
+  // recursion p deep put the new caller's push in stack entry p + 1, for p
+  // from 1 to 11, so every entry but 1 takes such a push.
+  task automatic check_first_calls();
+    int callee [10];
+    int home;
+    int home_back;
+    int top;
+    int top_back;
+    int recursion;
+    int recursion_back;
+    int caller [12];
+    int caller_back [12];
+    int redirects_before;
+
+    for (int i = 0; i < 10; i++) begin
+      callee[i] = guest.add_block(i % 2, -1, 1, rng.range(2, 20));
+    end
+    for (int i = 0; i < 9; i++) begin
+      guest.set_exit(callee[i], 0, KIND_DIRECT, callee[i + 1]);
+      guest.set_exit(callee[i], 1, KIND_DIRECT, callee[i + 1]);
+    end
+    guest.set_exit(callee[9], 0, KIND_RETURN, 0);
+    guest.set_exit(callee[9], 1, KIND_RETURN, 0);
+    home_back      = guest.add_block(0, -1, 1, 6);
+    home           = guest.add_caller(home_back, 1, -1);
+    top_back       = guest.add_block(1, -1, 1, 6);
+    top            = guest.add_caller(top_back, 0, -1);
+    recursion_back = guest.add_block(0, -1, 1, 5);
+    recursion      = guest.add_caller(recursion_back, 1, -1);
+    guest.set_call(home, 0, callee[0], home_back);
+    guest.set_exit(home, 1, KIND_DIRECT, home_back);
+    guest.set_exit(home_back, 0, KIND_DIRECT, home);
+    guest.set_exit(home_back, 1, KIND_DIRECT, home);
+    guest.set_call(top, 0, recursion, top_back);
+    guest.set_exit(top, 1, KIND_DIRECT, top_back);
+    guest.set_exit(top_back, 0, KIND_DIRECT, home);
+    guest.set_exit(top_back, 1, KIND_DIRECT, home);
+    guest.set_call(recursion, 0, recursion, recursion_back);
+    guest.set_exit(recursion_back, 0, KIND_RETURN, 0);
+    guest.set_exit(recursion_back, 1, KIND_RETURN, 0);
+    for (int depth = 1; depth < 12; depth++) begin
+      caller_back[depth] = guest.add_block(depth % 2, -1, 1, rng.range(2, 20));
+      caller[depth]      = guest.add_caller(caller_back[depth], (depth + 1) % 2, -1);
+      guest.set_call(caller[depth], 0, callee[0], caller_back[depth]);
+      guest.set_exit(caller[depth], 1, KIND_DIRECT, caller_back[depth]);
+      guest.set_exit(caller_back[depth], 0, KIND_RETURN, 0);
+      guest.set_exit(caller_back[depth], 1, KIND_RETURN, 0);
+    end
+    for (int block = callee[0]; block < guest.block_count; block++) begin
+      schedule_insert(block);
+    end
+    wait_translator_idle(2000);
+    interrupt(home);
+    wait_cycles(1500);
+
+    for (int depth = 1; depth < 12; depth++) begin
+      guest.set_exit(recursion, 1, KIND_DIRECT, caller[depth]);
+      guest.set_policy(recursion, POLICY_DEPTH, depth);
+      redirects_before = redirect_count_to(caller_back[depth]);
+      interrupt(top);
+      wait_cycles(500);
+      if (guest.visits[caller[depth]] != 1) begin
+        fail($sformatf("first call at depth %0d: the new caller ran %0d times", depth, guest.visits[caller[depth]]));
+      end
+      if (redirect_count_to(caller_back[depth]) != redirects_before) begin
+        fail($sformatf("first call at depth %0d: the return to the caller redirected, stack entry %0d kept no pointer",
+                       depth, (depth + 1) % 12));
+      end
     end
   endtask
 
@@ -2115,6 +2462,7 @@
       "core_reset": test_core_reset();
       "reg_port":   test_reg_port();
       "cases":      test_cases();
+      "restart":    test_restart();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end

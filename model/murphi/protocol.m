@@ -39,6 +39,8 @@ const
   RULE_CANCEL_WORD     : true;
   RULE_CONFIRM         : true;
   RULE_RESTART_FIRST   : true;
+  RULE_RESTART_CANCEL  : true;
+  RULE_RESTART_MISSES  : true;
   RULE_DIRECTORY_CLEAR : true;
   RULE_MISS_BYPASS     : true;
 
@@ -347,10 +349,13 @@ begin
   endif;
 end;
 
-procedure deliver_redirect_block(h : host_t; s : seq_t; ref_valid : boolean; ref_version : version_t);
+-- own: the block is the redirect block of the restart that the back end waits for
+procedure deliver_redirect_block(h : host_t; s : seq_t; ref_valid : boolean; ref_version : version_t;
+                                 own : boolean);
 begin
   if back_restarting then
     assert back_restart_sent "redirect block before the restart was sent";
+    assert own "restart: older redirect block taken for the restart's";
     back_restarting := false;
   else
     assert back_last_sent "redirect block with no resolution outstanding";
@@ -472,7 +477,7 @@ begin
 end;
 
 -- redirect block, chain restart at its pointer (the restart read is not fetched)
-procedure redirect_to(p : way_t; w : word_t; ref_valid : boolean; ref_version : version_t);
+procedure redirect_to(p : way_t; w : word_t; ref_valid : boolean; ref_version : version_t; own : boolean);
 var s : seq_t;
 begin
   s.epoch := epoch;
@@ -485,7 +490,7 @@ begin
     chain_active  := true;
     chain_pointer := w.link;
   endif;
-  deliver_redirect_block(w.host, s, ref_valid, ref_version);
+  deliver_redirect_block(w.host, s, ref_valid, ref_version, own);
 end;
 
 -- allocate a miss slot or reuse the one outstanding on the same guest
@@ -591,7 +596,7 @@ begin
     flushed := true;
     if stage.hit then
       load_held(stage.pointer, stage.word, stage.fresh | !RULE_CANCEL_WORD);
-      redirect_to(stage.pointer, stage.word, stage.ref_valid, stage.ref_version);
+      redirect_to(stage.pointer, stage.word, stage.ref_valid, stage.ref_version, true);
     else
       allocate_miss(r.target, true, owner);
       allocated := true;
@@ -611,12 +616,12 @@ begin
     confirm(r.seq, stage.ref_valid, stage.ref_version);
 
   case REDIRECT:
-    if !behind then
+    if !(behind & RULE_RESTART_CANCEL) then
       train(stage.pointer);
       load_held(stage.pointer, stage.word, stage.fresh | !RULE_CANCEL_WORD);
       flush();
       flushed := true;
-      redirect_to(stage.pointer, stage.word, stage.ref_valid, stage.ref_version);
+      redirect_to(stage.pointer, stage.word, stage.ref_valid, stage.ref_version, false);
     endif;
 
   case MISS:
@@ -624,6 +629,7 @@ begin
     if !RULE_MISS_CONTINUES then
       stop_chain();
     endif;
+    behind := behind & RULE_RESTART_MISSES;
     allocate_miss(r.target, !behind, owner & !behind);
     allocated := !behind;
     if !RULE_CONFIRM then
@@ -824,7 +830,7 @@ ruleset h : guest_t do
       endif;
     endfor;
     -- from the restart's transfer no older miss redirects
-    if RULE_RESTART_FIRST then
+    if RULE_RESTART_FIRST & RULE_RESTART_MISSES then
       make_insert_only();
     endif;
     push_pipe(r);
@@ -968,6 +974,7 @@ ruleset w : way_t do
   var s       : slot_t;
   var answers : boolean;
   var redirect : boolean;
+  var own      : boolean;
   begin
     f := fill_buffer[0];
     table[w].valid                := true;
@@ -988,6 +995,7 @@ ruleset w : way_t do
     endif;
     if answers then
       redirect := slots[s].redirecting;
+      own      := slots[s].owner;
       clear_slot(s);
       if !RULE_MISS_OWNER then
         -- the next oldest miss becomes the one that redirects
@@ -1004,7 +1012,7 @@ ruleset w : way_t do
           undefine stage;
           stage.valid := false;
         endif;
-        redirect_to(w, table[w].data, true, f.version);
+        redirect_to(w, table[w].data, true, f.version, own);
       endif;
     endif;
     fill_done();

@@ -8,7 +8,8 @@
 # specification (or all rules that the plan lacked) and must fail with the
 # counterexample named beside it, which shows that the check can fail.
 #
-# Usage: run.sh [all | specified | variants]   (default all)
+# Usage: run.sh [all | specified | variants | NAME...]   (default all)
+# Given names, only those models and variants run (for example protocol_case7).
 
 set -u
 
@@ -21,6 +22,10 @@ build=${MODEL_BUILD:-$root/build/model}
 threads=${MODEL_THREADS:-2}
 limit=${MODEL_TIME_LIMIT:-300}
 what=${1:-all}
+case $what in
+  all|specified|variants) names= ;;
+  *) names=" $* "; what=all ;;
+esac
 
 mkdir -p "$build"
 failures=0
@@ -64,12 +69,18 @@ run_model() {
   return $status
 }
 
+# Only the named models run when names were given
+wanted() {
+  [ -z "$names" ] || [[ "$names" == *" $1 "* ]]
+}
+
 # -----------------------------------------------------------------------------
 # A specified model must pass with the whole state space explored
 # -----------------------------------------------------------------------------
 expect_pass() {
   local source=$1
   local name=$source
+  wanted "$name" || return 0
   if ! build_model "$source" "$name"; then
     failures=$((failures + 1))
     return
@@ -94,6 +105,7 @@ expect_pass() {
 expect_fail() {
   local source=$1 name=$2 pattern=$3
   shift 3
+  wanted "$name" || return 0
   if ! build_model "$source" "$name" "$@"; then
     failures=$((failures + 1))
     return
@@ -140,8 +152,11 @@ if [ "$what" = all ] || [ "$what" = variants ]; then
   expect_fail protocol protocol_case2       'data: committed block'                   RULE_STALE_BITS
   expect_fail protocol protocol_case3       'committed block'                         RULE_CANCEL_WORD
   expect_fail protocol protocol_case4       'confirm with no next block|order: committed block' RULE_CONFIRM
-  expect_fail protocol protocol_case5       'order: committed block|ownership'        RULE_RESTART_FIRST
+  expect_fail protocol protocol_case5       'order: committed block|ownership|restart: older redirect' RULE_RESTART_FIRST
   expect_fail protocol protocol_case6       'data: committed block'                   RULE_DIRECTORY_CLEAR
+  expect_fail protocol protocol_case7       'restart: older redirect block|ownership' RULE_RESTART_CANCEL RULE_RESTART_MISSES
+  expect_fail protocol protocol_case7_cancel 'restart: older redirect block'          RULE_RESTART_CANCEL
+  expect_fail protocol protocol_case7_misses 'ownership|restart: older redirect block' RULE_RESTART_MISSES
   expect_fail protocol protocol_r1_epoch    'error\(s\) found'                        RULE_EPOCH_CHECK
   expect_fail protocol protocol_r1_kill     'error\(s\) found'                        RULE_FLUSH_YOUNGER
   expect_fail protocol protocol_r2          'committed block'                         RULE_HELD_WORD
