@@ -23,7 +23,6 @@ set target_utilisation [flow_env FP_UTILISATION 0.66]
 set growth             [flow_env FP_GROWTH      0.13]
 set macro_area         [flow_env FP_MACRO_AREA  18258]
 set left_column        [flow_env FP_LEFT_COLUMN 30.0]
-set die_margin         2.16
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -38,9 +37,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
 }
 
-# The core's lower edge, 2.16 um from the die's, lies on both the row grid
-# (0.27 um) and the macros' M4 pin grid (0.048 um). Its height is a whole
-# number of rows.
+# Core height is a whole number of rows.
 set core_step 0.27
 set core_area [expr {($cell_area * (1.0 + $growth) + $macro_area) / $target_utilisation}]
 set core_height [expr {ceil(sqrt($core_area / 2.0) / $core_step) * $core_step}]
@@ -61,14 +58,24 @@ if {abs($rows - round($rows)) > 1e-6 || abs($core_width - 2.0 * $core_height) > 
   error "floorplan: core $core_width x $core_height um is not 2:1 on whole rows"
 }
 
-set core_lx $die_margin
-set core_ly $die_margin
+# The die is the 2:1 rectangle around the core. Its margins are 2.16 um at
+# the sides and 1.08 um (four rows) at the top and bottom, so the core's
+# lower edge stays on the M2 track grid and the pins have room.
+set die_margin_x 2.16
+set die_margin_y 1.08
+set core_lx $die_margin_x
+set core_ly $die_margin_y
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
+set die_ux  [expr {$core_ux + $die_margin_x}]
+set die_uy  [expr {$core_uy + $die_margin_y}]
+if {abs($die_ux - 2.0 * $die_uy) > 1e-6} {
+  error "floorplan: die $die_ux x $die_uy um is not 2:1"
+}
 
 initialize_floorplan \
   -site      asap7sc7p5t \
-  -die_area  [list 0 0 [expr {$core_ux + $die_margin}] [expr {$core_uy + $die_margin}]] \
+  -die_area  [list 0 0 $die_ux $die_uy] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -145,14 +152,20 @@ set pairs [list \
 # otherwise break spacing to the obstruction of the macro below.
 set stack_gap 0.192
 
+# Macro pins sit on the M4 track grid (0.048 um from the die's origin) only
+# if the macro's lower edge does, so the band starts on the first multiple of
+# 0.048 um at or above the core's lower edge.
+set pitch_m4 0.048
+set band_bottom [expr {ceil($core_ly / $pitch_m4 - 1e-6) * $pitch_m4}]
+
 set x [expr {$core_lx + $left_column}]
-set band_top $core_ly
+set band_top $band_bottom
 set macro_placements {}
 foreach pair $pairs {
   set column_index 0
   foreach column $pair {
     set orientation [expr {$column_index == 0 ? "MY" : "R0"}]
-    set y $core_ly
+    set y $band_bottom
     foreach key $column {
       set inst $macro($key)
       set width  [to_um [[$inst getMaster] getWidth]]
@@ -202,7 +215,7 @@ foreach pair $pairs {
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
-set die_width   [expr {$core_ux + $die_margin}]
+set die_width   $die_ux
 set die_middle  [expr {$die_width / 2.0}]
 set column_edge [expr {$core_lx + $left_column - $macro_halo}]
 
@@ -245,7 +258,9 @@ scan_swap
 # -----------------------------------------------------------------------------
 # Settings that the floorplan check holds the layout to.
 set settings [open $pnr_dir/floorplan_settings.tcl w]
+puts $settings [list set die_area_box     [round3 [list 0 0 $die_ux $die_uy]]]
 puts $settings [list set core_area_box    [round3 [list $core_lx $core_ly $core_ux $core_uy]]]
+puts $settings [list set band_bottom      [round3 $band_bottom]]
 puts $settings [list set utilisation_goal $target_utilisation]
 puts $settings [list set left_column      [round3 $left_column]]
 puts $settings [list set channel          [round3 $channel]]

@@ -314,10 +314,16 @@ proc scan_reorder {chain_file report_file} {
       set order [linsert [lrange $order 0 end-1] end-1 $last]
     }
 
-    # Stitch anew
+    # Stitch anew. The input port keeps its buffer: the first register takes
+    # the buffer's output, or the port's pin would load the chip's net.
     set scan_in  [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set previous [$scan_in getNet]
+    foreach iterm [$previous getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set previous [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
     foreach inst $order {
       set input [$inst findITerm SI]
       $input disconnect

@@ -90,3 +90,12 @@ floorplan-check-selftest: $(PNR_PLACE)
 	  grep -q "orientation MX" $(PNR_DIR)/check_selftest.log \
 	    || { echo "floorplan check failed for another reason"; tail -20 $(PNR_DIR)/check_selftest.log; exit 1; }; \
 	  echo "floorplan check fails on a wrong orientation, as it must"
+	sed -f tests/cases/floorplan_wrong_die.sed $(CHECK_DEF) > $(PNR_DIR)/check_wrong_die.def
+	! cmp -s $(CHECK_DEF) $(PNR_DIR)/check_wrong_die.def
+	CHECK_DEF=$(PNR_DIR)/check_wrong_die.def CHECK_SETTINGS=$(CHECK_SETTINGS) \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_selftest_die.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "floorplan check passed a die that is not 2:1"; exit 1; fi; \
+	  grep -q "die aspect 1.9726 is outside" $(PNR_DIR)/check_selftest_die.log \
+	    || { echo "floorplan check failed for another reason"; tail -20 $(PNR_DIR)/check_selftest_die.log; exit 1; }; \
+	  echo "floorplan check fails on a die that is not 2:1, as it must"

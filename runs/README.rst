@@ -1,6 +1,6 @@
-===================
+=====================
 Kaleidoscope-TCF runs
-===================
+=====================
 
 Each row of the table below is one run of the flow or of the sign-off command
 that decided something. The records beside this file give the failing paths or

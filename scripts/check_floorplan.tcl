@@ -52,6 +52,33 @@ foreach {key value} [list lx $core_lx ly $core_ly ux $core_ux uy $core_uy] expec
   }
 }
 
+# The die is the outline that integration reserves: 2:1 within the
+# specification's 1.995 to 2.005, at most 49,556 um2, around the core.
+set die [$block getDieArea]
+set die_lx [um [$die xMin]]
+set die_ly [um [$die yMin]]
+set die_ux [um [$die xMax]]
+set die_uy [um [$die yMax]]
+set die_width  [expr {$die_ux - $die_lx}]
+set die_height [expr {$die_uy - $die_ly}]
+set die_aspect [expr {$die_width / $die_height}]
+set die_area   [expr {$die_width * $die_height}]
+note [format "die %.3f x %.3f um, aspect %.4f, area %.1f um2" $die_width $die_height $die_aspect $die_area]
+if {$die_aspect < 1.995 || $die_aspect > 2.005} {
+  fail [format "die aspect %.4f is outside 1.995 to 2.005" $die_aspect]
+}
+if {$die_area > 49556.0} {
+  fail [format "die area %.1f um2 is over 49,556 um2" $die_area]
+}
+foreach {key value} [list lx $die_lx ly $die_ly ux $die_ux uy $die_uy] expected $die_area_box {
+  if {![near $value $expected]} {
+    fail "die $key $value differs from the flow's $expected"
+  }
+}
+if {$core_lx <= $die_lx || $core_ly <= $die_ly || $core_ux >= $die_ux || $core_uy >= $die_uy} {
+  fail "core does not lie inside the die with a margin on every side"
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -147,8 +174,8 @@ foreach left $lefts {
   if {[llength [lsort -unique $column_kinds($left)]] != 1 || [llength [lsort -unique $column_orients($left)]] != 1} {
     fail "column at $left um mixes macro kinds or orientations"
   }
-  if {![near $column_bottom($left) $core_ly]} {
-    fail "column at $left um is not flush with the core's lower edge"
+  if {![near $column_bottom($left) $band_bottom] || $band_bottom < $core_ly || $band_bottom - $core_ly >= 0.048} {
+    fail "column at $left um does not start at the band's lower edge $band_bottom um, on the first M4 track above the core's"
   }
 }
 if {$kinds ne $expected_columns} {
@@ -247,9 +274,6 @@ if {$intruders > 0} {
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
-set die [$block getDieArea]
-set die_ux [um [$die xMax]]
-set die_uy [um [$die yMax]]
 set misplaced 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
