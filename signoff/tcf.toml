@@ -211,3 +211,29 @@ modes = ["shift"]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# -----------------------------------------------------------------------------
+# Faults that the project's own checks must catch
+# -----------------------------------------------------------------------------
+[[fault]]
+name    = "removed_cell_in_netlist"
+build   = "python3 tests/faults/plant_removed_cell.py build/pnr/4_route.v"
+command = "make audit"
+says    = "is a removed cell SDFHx1_ASAP7_75t_SL"
+
+[[fault]]
+name    = "scan_link_bypassed"
+build   = "python3 tests/faults/cut_scan_link.py build/pnr"
+command = "make scan-shift"
+says    = "scan-shift: chain 5 position 600:"
+
+[[fault]]
+name    = "reg_ack_without_reset"
+patch   = "tests/faults/reg_ack_no_reset.patch"
+command = "make xcheck"
+says    = "reg_ack is unknown"
+
+[[fault]]
+name  = "n1_restart_fix_reverted"
+patch = "tests/faults/n1_reverted.patch"
+fails = "bench"
