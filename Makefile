@@ -55,7 +55,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/tcf.v
 export RTL_FILES FUNC_SDC SHIFT_SDC DONT_USE SYNTH_NETLIST SHADOW_ENTRIES
 
 CLEAN_DIRS := $(STAMPS) $(CELLLIST_DIR) $(SYNTH_DIR) $(BUILD)/audit $(BUILD)/equiv $(BUILD)/equiv-selftest \
-              $(BUILD)/bench $(BUILD)/checks $(BUILD)/signoff-test $(BUILD)/signoff-early
+              $(BUILD)/bench $(BUILD)/checks $(BUILD)/signoff-test $(BUILD)/signoff-early $(BUILD)/handoff
 
 # =============================================================================
 # Content stamps
@@ -72,7 +72,7 @@ $(STAMPS)/%.sha: FORCE
 FORCE:
 
 .PHONY: all synth celllist timing audit audit-selftest equiv equiv-selftest model bench test early \
-        print-tools clean FORCE
+        signoff print-tools clean FORCE
 
 all: synth audit-selftest audit
 
@@ -218,6 +218,7 @@ bench:
 # =============================================================================
 
 include flow/stages.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 # =============================================================================
@@ -236,6 +237,32 @@ test: audit-selftest floorplan-check-selftest
 # Constraints and taps of the placed design
 early: $(PNR_PLACE)
 	$(SIGNOFF) run signoff/tcf.toml -j $(THREADS) --early $(EARLY_DEF) --out $(BUILD)/signoff-early
+
+# =============================================================================
+# Sign-off of the block
+# =============================================================================
+
+# Every result rebuilt to GDS and the hand-off views, the own scripts, then the
+# whole sign-off run in both modes at every corner. Each step runs even when
+# an earlier one failed, so that one run lists every miss; the target passes
+# only when every step passes and the verdict is SIGNOFF PASS.
+SIGNOFF_OUT   ?= $(BUILD)/signoff/tcf
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS ?= route handoff audit audit-selftest scan-shift xcheck slvt floorplan-check \
+                 timing-model-check
+
+signoff:
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: make $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	$(SIGNOFF) run signoff/tcf.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
+	echo "signoff: own steps failed:$${failed:- none}"; \
+	echo "signoff: $${verdict:-no verdict line}"; \
+	test -z "$$failed" && test "$$verdict" = "SIGNOFF PASS"
 
 # Executables of the four tools, for a presence check
 print-tools:

@@ -30,6 +30,23 @@ The constraints use 30 ps of setup uncertainty on ``clk``, 150 ps on
 ``scan_en`` is held at 1, and in mode ``func`` at 0. The only crossing
 between the two clocks is the register handshake inside the block.
 
+Each clock pin drives the root buffer of the block's own tree, which the
+chip's tree must treat as a sink with the insertion delay below. The figures
+are the minimum and maximum clock tree paths of the timing models at an edge
+of 0 ps on the pin, from the hand-off of section 9.1. A slower edge adds to
+them, at SS about 20 ps for ``clk`` at 80 ps.
+
+=========== ======= ============== ============== ==============
+Clock       Pin cap SS (ps)        TT (ps)        FF (ps)
+=========== ======= ============== ============== ==============
+``clk``     2.27 fF 323.9 to 406.5 242.3 to 306.0 196.0 to 249.3
+``reg_clk`` 1.72 fF 50.1 to 53.2   37.5 to 39.7   30.4 to 32.1
+=========== ======= ============== ============== ==============
+
+The port budgets of section 7 count from the mean clock arrival at the
+block's registers, not from the clock pin, so the chip balances its own
+registers against that arrival.
+
 2. Resets
 =========
 
@@ -64,6 +81,19 @@ At power-up both resets are asserted with both clocks running. The
 translator's end of the fill link is reset with the core (section 3.1). The
 back end waits for ``res_ready`` and then starts fetch with a restart
 (section 4.2).
+
+2.3 Hookup
+----------
+
+``rst_n`` and ``reg_rst_n`` are raw asynchronous inputs, and each reaches
+only the first stage of its synchroniser. The chip drives them from its reset
+controller without reference to either clock. The constraints bound each
+reset net to one core period, 952 ps, from the pin without clock latency, of
+which the block's own wire and setup to the first stage take at most 116 ps
+at SS and 53 ps at FF (flat timing of the hand-off of section 9.1). The
+timing models cannot hold a bound without clock latency, so their setup arcs
+on the two reset pins count the clock tree and must not be used (section
+9.3).
 
 3. Translator link
 ==================
@@ -132,14 +162,10 @@ an exception), the back end sends a resolution with ``res_restart`` set and
 the new guest address as target. Until the first restart after a core reset
 every resolution is dropped. A restart is never dropped or flushed by an
 older resolution, and every outstanding miss becomes insert-only when the
-restart is decided.
-
-The back end discards every block that it receives after sending a restart
-until the restart's redirect block arrives. One redirect block of an older
-mispredicting resolution, or of the fill of a redirecting miss, can still be
-offered before it, and the ports do not yet tell the two apart. This is
-open (design review record, finding N1), and the chip team should not rely
-on the first redirect block after a restart until it is settled.
+restart is decided. Which block the back end takes as the restart's redirect
+block, and which blocks it discards before it, is stated in the
+Kaleidoscope-TCF interface specification, section 3.3 (Resolution) and
+section 3.4 (Commit rule).
 
 4.3 Commit rule
 ---------------
@@ -149,6 +175,8 @@ A block may be committed only when it is a redirect block
 ``res_confirm_seq`` equal to the sequence number of the block sent just before
 it in the same epoch. A block fetched behind a miss is never confirmed, and
 the path continues from the redirect block that the answering fill causes.
+The rule after a restart is that of the interface specification, section 3.4
+(Commit rule).
 
 5. Host instruction cache
 =========================
@@ -178,11 +206,37 @@ These are estimates, and the register-port run of the testbench measures
 them. Only ``reg_wdata`` bits 11:0 reach a register, and the upper bits are
 ignored.
 
-7. Floorplan
+7. Port budgets
+===============
+
+The block was closed against the neighbours' shares of each period below.
+Every input delay and output delay counts from the mean clock arrival at the
+block's registers, which the hand-off SDC fixes as a reference pin (section
+9.2). The minimum of every port is 0 ps, so a neighbour must hold its data
+until that arrival. Every input was timed behind a driver of
+``BUFx4_ASAP7_75t_R`` and every output into 10 fF.
+
+=========================================== =========== ============= ============== ============
+Ports                                       Clock       Outside, func Outside, shift Inside, func
+=========================================== =========== ============= ============== ============
+``res_*``                                   ``clk``     475 ps        475 ps         447 ps
+``fetch_*``                                 ``clk``     380 ps        380 ps         542 ps
+``fill_*``, ``miss_*``                      ``clk``     430 ps        430 ps         492 ps
+``scan_in[14:0]``, ``scan_out[14:0]``       ``clk``     380 ps        2,000 ps       542 ps
+``reg_*`` of the register port              ``reg_clk`` 2,500 ps      2,500 ps       2,350 ps
+``scan_in[15]``, ``scan_out[15]``           ``reg_clk`` 380 ps        2,000 ps       4,470 ps
+``rst_n``, ``reg_rst_n``                    async       952 ps bound  952 ps bound   section 2.3
+=========================================== =========== ============= ============== ============
+
+The inside share is the period less the outside share and the setup
+uncertainty. In mode ``shift`` both clocks run at 10 ns, and the data ports
+keep their functional budgets.
+
+8. Floorplan
 ============
 
-7.1 Outline
------------
+8.1 Outline and area
+--------------------
 
 The outline is a 2:1 rectangle at 66% utilisation, with a margin of 2.16 um
 between core and die on every side. It is frozen from the routed area of the
@@ -191,55 +245,217 @@ first full pass: the core is 306.18 x 153.09 um (46,873.1 um2) and the die
 section 14.1, gives the arithmetic. All 20 macros lie in a band 84 um high
 along the bottom edge, to the right of a logic column of 30.02 um.
 
-7.2 Pins by edge
-----------------
+A chip holds eight cores and so eight blocks. The dies alone take
+8 x 48,875.8 = 391,006 um2 (0.391 mm2), and with the halo of section 8.3 on
+three sides 8 x 312.50 x 161.41 = 403,525 um2. The ``area`` of the timing
+models, 30,367 um2, is the area of the block's cells and macros, not of its
+outline.
+
+8.2 Pins
+--------
 
 The signal pins are placed by edge as below, following the neighbours of the
-block.
+block. Pins on the left edge are on M4, and pins on the top and bottom edges
+on M5. Signals use M1 to M7, and M8 and M9 carry power only.
 
 ====== ============================================================= =====
 Edge   Pins                                                          Count
 ====== ============================================================= =====
-top    resolution port, left half (107), fetch port, right half (66)  173
+top    resolution port (107) left of the fetch port (66)              173
 left   translator fill port (194) and miss port (82)                  276
 bottom register port (79), ``clk``, ``rst_n``, ``reg_clk``,           116
        ``reg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, all in
        the logic column left of the macro band
 ====== ============================================================= =====
 
-Pins on the left edge are on M4, and pins on the top and bottom edges on M5.
-The power pins are M9 mesh straps, 1.6 um wide at a pitch of 21.6 um, over
-the whole block. Signals use M1 to M7, and M8 and M9 carry power only.
+The tables below are generated from the routed DEF by
+``scripts/pin_table.py`` (``make pin-table``), which also writes the centre
+of every pin to ``doc/tcf_pins.csv``. The pin placer interleaves the bits of
+neighbouring ports, so each port is given by the stretch of its edge that it
+occupies, measured along the edge from the die's lower left corner.
 
-7.3 Power
+.. include:: tcf_pins.rst
+
+8.3 Halo and keep-outs
+----------------------
+
+The abstract blocks every layer from M1 to M8 over the whole die, so the chip
+places no cell and routes no signal over the block, and it reaches each pin
+from outside the die on the pin's own layer. M9 is open for the supply
+straps only (section 8.4). The chip keeps a placement halo of 2 um along the
+left, top and bottom edges, as the block keeps around its own macros, to
+leave room for the escape of the 565 pins and for its own repeaters near
+them. The right edge has no pin and may abut. The block is placed R0 at a
+multiple of 2.16 um, which keeps its rows on the 0.27 um row grid and its
+pins on the 0.048 um tracks of M4 and M5.
+
+8.4 Power
 ---------
+
+The supply pins are the block's M9 straps, listed in section 8.2: 14 for
+``VDD`` and 14 for ``VSS``, 1.6 um wide, upright, at a pitch of 21.6 um, with
+``VDD`` at x = 7.16 um and ``VSS`` at x = 16.76 um for the first pair, from
+2.151 um to 155.259 um in y. M9 holds nothing else, so the abstract leaves it
+open apart from these pins. The chip joins every strap, either by running its
+own M9 strap of the same net along it (the block placed at a multiple of
+21.6 um in x on a chip mesh of that pitch and offset) or from the pad layer
+above. Below them the block's M8 straps run across the core, 1.6 um wide at
+a pitch of 21.6 um, ``VDD`` centred at y = 8.073 um and ``VSS`` at
+y = 13.857 um for the first pair, and are joined to M9 at every crossing. M8
+is no pin and stays blocked.
 
 The static IR-drop limit of 3% per rail is measured from the block's M9
 pins. The drop in the chip's grid down to those pins adds to it, so it must
 be held within the chip's own share. The macros draw an estimated 48.8 mW at
 the slow corner (2.0 mW per directory, 3.5 mW per data and 1.2 mW per
 exit-table macro), and the standard cells follow the activity of the
-testbench's workload run.
+testbench's workload run. The current of each rail is given below.
 
-8. Hand-off views
+==== ===================================================================
+Rail Average current at SS
+==== ===================================================================
+VDD  **to be filled from the sign-off power run** (see runs/…)
+VSS  **to be filled from the sign-off power run** (see runs/…)
+==== ===================================================================
+
+9. Hand-off views
 =================
 
-The hand-off holds the views below, which the Makefile builds from the
-routed database. None has been handed off yet.
+9.1 Views
+---------
 
-======================= ====================================================
-View                    Contents
-======================= ====================================================
-GDS                     layout merged with the kit's cells and macros
-LEF                     abstract with pins, obstructions and power pins
-Liberty                 timing model at the slow and fast corners
-netlist                 routed Verilog netlist with scan
-SPEF                    extracted parasitics of the routed block
-SDC                     constraints of modes ``func`` and ``shift``
-cell-list audit         every netlist and database checked against the
-                        approved cell list
-======================= ====================================================
+The views are built by ``make handoff`` from the routed database
+(``4_route.odb``), its GDS and its scan chain list, into ``build/handoff``.
+Each view is written in a session of its own, by ``flow/handoff.tcl`` in the
+router, except the SDC, which OpenSTA writes by ``flow/handoff_sdc.tcl``
+(section 9.2). The LEF and the three Liberty files are committed under
+``lef/`` and ``lib/`` (``make handoff-commit-views`` copies them there), and
+the others are built only. The figures of these notes come from the hand-off of the routed
+database of commit 3adb593, which the flow of run 9 built. Two hand-offs of
+that database, on four threads and on two, gave files equal byte for byte.
 
-The macros have typical-only timing views with a 10% derate, so every timing
-figure of the block, and its Liberty model, is an estimate where it rests on
-them.
+============ ================================ ============================================
+View         File in ``build/handoff``        Contents
+============ ================================ ============================================
+GDS          ``gds/tcf.gds``                  copy of the merged layout that sign-off reads
+netlist      ``netlist/tcf.v``                routed netlist without taps, filler and
+                                              decap, for simulation and timing
+netlist      ``netlist/tcf_physical.v``       the same with every physical cell and the
+                                              supply connections, for LVS
+SPEF         ``spef/tcf_SS.spef``, ``_TT``,   parasitics of the routed wires, one file a
+             ``_FF``                          corner
+SDC          ``sdc/tcf_func.sdc``,            constraints of each mode, with the port
+             ``sdc/tcf_shift.sdc``            delays resolved against the built tree
+LEF          ``lef/tcf.lef``                  abstract: die, pins on their layers and
+                                              edges, M1 to M8 blocked, M9 supply pins
+Liberty      ``lib/tcf_SS.lib``, ``_TT``,     timing model of mode ``func``, one a corner
+             ``_FF``
+scan         ``scan/tcf_scan.txt``            ports, clock, length, inversions and order
+                                              of each chain
+audit        ``audit/audit.txt``              cell-list audit of every netlist and
+                                              database from synthesis to routing
+============ ================================ ============================================
+
+The scan view takes the chain list of the clock tree stage and traces each
+chain in the routed netlist, from its ``scan_in`` port through the repair
+buffers and inverters to its ``scan_out`` port, and the hand-off fails where
+the two differ. Chains 0 to 14 shift on ``clk`` and chain 15 on ``reg_clk``.
+The inversion count of a chain includes the inverters that repair put between
+its registers, which came in pairs in this hand-off.
+
+The kit's extraction rules hold one model, so one extraction serves every
+corner, and the three SPEF files are equal. Each corner still has a file of
+its own name, so that a later set of rules by corner changes no flow.
+
+9.2 Timing models and constraints by mode
+-----------------------------------------
+
+The chip times the block by its models in mode ``func`` and by its netlist in
+mode ``shift``, as below.
+
+============= ========================================= ============================================
+Use           Mode ``func``                             Mode ``shift``
+============= ========================================= ============================================
+chip timing   ``lib/tcf_SS.lib`` for setup,             netlist, SPEF of the corner and
+              ``lib/tcf_FF.lib`` for hold,              ``tcf_shift.sdc``, flat
+              ``lib/tcf_TT.lib`` at typical
+block timing  netlist, SPEF of the corner and           netlist, SPEF of the corner and
+              ``tcf_func.sdc``                          ``tcf_shift.sdc``
+============= ========================================= ============================================
+
+Each model was written in a session with only its own corner loaded, from the
+functional SDC of the hand-off with no driving cell on the clock pins, since
+a model counts that cell into every arc. The models hold ``scan_en`` at 0,
+so they have no shift paths. Their setup and hold checks already carry the
+block's derates, 5% on cells and wires and 10% on the macros, but their clock
+to output arcs are written without derate. The chip therefore gives the
+block's instances its own derate of 5%, early and late, as for any cell, and
+no further derate on the checks. Their port checks and arcs carry no clock
+uncertainty, which the chip applies itself. Each clock to output arc is
+written twice, the shorter one in the group that has an ``sdf_cond``, and a
+timer takes the shorter one for hold and the longer one for setup.
+
+The hand-off SDC is the project's SDC as OpenSTA reads it behind the built
+tree, on the hand-off netlist and SPEF at SS, TT and FF at once. Each port
+delay counts from one register clock pin, the one nearest the mean arrival at
+every corner, which ``write_sdc`` names, so the file needs no helper. It holds
+only with the block's own netlist. The router passes the clock through a
+clock gate whose test enable is held at 1. Read there, the SDC of mode
+``shift`` named a register behind such a gate as its reference, which
+OpenSTA leaves without a clock, so every port of that mode went untimed in
+OpenSTA. Even so, OpenSTA leaves all registers behind the clock gates without
+a clock in mode ``shift``, so 184 of the 565 ports have no check in that mode
+there, where the sign-off command times them. A chip that times mode
+``shift`` in OpenSTA must allow for that.
+
+9.3 Timing models against flat timing
+-------------------------------------
+
+``make timing-model-check`` compares each model at SS and FF with flat timing
+of the routed netlist and its SPEF in OpenSTA. Both sides take the
+functional SDC of the hand-off with every port delay set to 0 ps on its own
+clock, no clock uncertainty and no driving cell on the clock pins. For every
+port and edge it takes the setup and hold requirement of an input against
+the clock edge at the pin, and the longest and shortest clock to output of an
+output, and it fails on a figure outside the tolerance below or missing on
+either side. ``make timing-model-check-selftest`` gives the check the FF model
+in place of the SS one, and passes only if the check fails on more than half
+of the SS figures.
+
+The tolerance depends on the direction of the gap. A model that promises more
+than the block gives (a smaller setup or hold requirement, a shorter longest
+or a longer shortest clock to output) can hide a violation at the chip. It is
+held to 2 ps plus 1% of the figure. The two sides differ only in how the
+model stands for the block. Its tables are interpolated between slews 20 ps
+to 40 ps apart, and their slope changes by less than 0.1 ps per ps across
+one such interval, so linear interpolation errs by at most an eighth of
+40 ps x 0.1, or 0.5 ps. A pin buffered at the edge lumps a port wire of a
+few micrometres into its pin capacitance, which moves the driver by well
+under 1 ps. The 1% is the share by which the sign-off command lets two builds
+of one Liberty figure differ, and the fixed 2 ps is a quarter of the 8 ps
+hold uncertainty that the chip keeps for its own clocks. A model that
+asks for more than the block needs only costs the neighbour budget. It is
+held to 2% of the port's clock period (19 ps on ``clk``, 100 ps on
+``reg_clk``), the share by which the sign-off record lets a slack move.
+
+The hand-off of section 9.1 gave the figures below.
+
+====== ======= ======= ======================== =========================
+Corner Figures Outside Most optimistic (ps)     Most pessimistic (ps)
+====== ======= ======= ======================== =========================
+SS     2,060   9       +333.6 ``rst_n`` setup   -10.4 ``reg_req`` setup
+FF     2,060   11      +201.4 ``rst_n`` setup   -6.8 ``scan_in[8]`` setup
+====== ======= ======= ======================== =========================
+
+Clock to output is within 1.0 ps at both corners, and 47 ports have no check
+in either view (``fill_reserved``, ``reg_wdata[31:12]`` and ``scan_en``). The
+check fails, on two causes, which stand as misses.
+
+* ``rst_n`` and ``reg_rst_n``: the models count the clock tree into the setup
+  arc of a path that the constraints bound without clock latency, by up to
+  334 ps at SS. The chip times the resets as in section 2.3.
+* ``scan_in[7]``, ``scan_in[8]``, ``scan_in[9]`` and ``scan_in[13]``: the
+  scan inputs have no buffer at the pin, and up to 14 fF of port wire that the
+  models lump into the pin capacitance. Their hold requirement reads up to
+  7.1 ps too small at SS and 5.9 ps at FF. Until the scan inputs are
+  buffered at the pin, the chip adds 8 ps of hold margin on these four pins.
