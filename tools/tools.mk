@@ -8,6 +8,10 @@
 
 THREADS ?= 4
 
+# The layout repeats exactly only at a fixed thread count, so the router
+# always runs on eight.
+PNR_THREADS := 8
+
 # =============================================================================
 # Commands
 # =============================================================================
@@ -18,7 +22,7 @@ SYNTH_FLAGS   = --run-record
 SYNTH_VERSION = $(shell $(SYNTH) --version)
 
 # Place and route: a Tcl script with OpenROAD's commands, then exit
-PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+PNR = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 
 # Simulator
 SIM = poppy
