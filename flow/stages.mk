@@ -6,6 +6,7 @@ PNR_DIR   ?= build/pnr
 OPENROAD  ?= openroad
 KLAYOUT   ?= klayout
 PICTURE   ?= $(PNR_DIR)/layout.png
+PICTURE_ROUTED ?= $(PNR_DIR)/layout_routed.png
 
 PNR_FLOOR  = $(PNR_DIR)/1_floorplan.odb
 PNR_PLACE  = $(PNR_DIR)/2_place.odb
@@ -21,7 +22,7 @@ PNR_COMMON = flow/setup.tcl flow/lef.tcl flow/report.tcl $(SYNTH_NETLIST) $(FUNC
 
 export PNR_DIR
 
-.PHONY: floorplan place cts route gds picture floorplan-check floorplan-check-selftest
+.PHONY: floorplan place cts route gds picture picture-routed floorplan-check floorplan-check-selftest
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -68,6 +69,12 @@ picture: $(PNR_PLACE)
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 	test -s $(PICTURE)
+
+picture-routed: $(PNR_FINAL)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_FINAL) PICTURE_PNG=$(abspath $(PICTURE_ROUTED)) \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/picture_routed.log; exit 1; }
+	test -s $(PICTURE_ROUTED)
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan check
