@@ -86,7 +86,7 @@ The table below lists every finding with its current status.
        chain's bank take. It measures 0.833, 0.830 and 0.833 blocks a
        cycle, 1.000 net, in its three windows (0.937, 0.975 and 0.938
        net before the return-exit rule).
-     - open
+     - closed
    * - R4
      - serious
      - Nothing used the shadow map's result, so 44% of the instances
@@ -161,7 +161,7 @@ The table below lists every finding with its current status.
      - Testbench run miss: fetch rate between miss_valid and the
        fill, and a second miss request while the first is
        outstanding. Case model_r9 of run cases.
-     - closed for the listed seed, and B2 stays open
+     - closed, with B2
    * - R10
      - moderate
      - A resolution or a miss request could transfer on the edge
@@ -306,7 +306,7 @@ The table below lists every finding with its current status.
        older flush. Finding N1 remains for the back end.
      - Testbench run cases: a restart one to three cycles behind a
        mispredict, model_case5 and model_case5_miss.
-     - closed, N1 open
+     - closed, with N1
    * - S6
      - serious
      - The directory valid bits are in SRAM, which reset does not
@@ -331,7 +331,8 @@ The findings below came after the plan was fixed. The model checking of the
 protocol found M1, the testbench found B1 to B3, and writing the
 specification against the RTL found N1, which follows from the fix of S5. B1
 and B2 changed the plan's bank arbitration, so they are recorded here with
-the same care as the review's findings. N1 stays open until its tests pass.
+the same care as the review's findings. N1 is closed by the testbench run
+restart and the message model's case protocol_case7.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +389,7 @@ the same care as the review's findings. N1 stays open until its tests pass.
        to 1.000 blocks a cycle between miss and fill, 1.000 before (0.924
        to 1.000, with 11 places below 95%, before the lookups behind a miss
        left out their D2 read).
-     - open
+     - closed
    * - B3
      - serious
      - After an invalidate all, an indirect resolution was redirected from
@@ -422,10 +423,17 @@ the same care as the review's findings. N1 stays open until its tests pass.
        block loaded into the output register on the transfer edge is not
        offered. The interface states that the next block after the one held
        in the output register is the restart's redirect block.
-     - Planned: testbench run restart and Murphi model case
-       protocol_case7.
-     - open: fixed in the RTL; tests: testbench run restart, Murphi model
-       protocol_case7
+     - Testbench run restart (seed 11): 55 cases of a restart one to
+       three cycles behind a mispredict, a shadow redirect, a redirecting
+       miss, its fill or another restart, with the fetch queue empty or
+       full, judged by a back-end model that sees only the ports. All 55
+       pass, and 52 of the 55 fail on the RTL before the fix. Message model
+       case protocol_case7 (override removed) and its variants
+       protocol_case7_cancel and protocol_case7_misses fail with a
+       restart's block taken from the older path or with the ownership
+       property, and the message model as specified passes with the
+       back-end check of the restart in 8,080,615 states.
+     - closed
 
 4. Changes to the ports
 =======================

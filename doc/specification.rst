@@ -1387,7 +1387,7 @@ every state.
 16.3 Results
 ------------
 
-The last run of ``make model`` gave the results below and ended with 20
+The last run of ``make model`` gave the results below and ended with 23
 passed and 0 failed. With two verifier threads the search order varies, so a
 variant may fail with another named form of its counterexample and after a
 different number of states.
@@ -1404,7 +1404,14 @@ message, S2              stale bits            data                     13,262
 message, S3              word cancel           data                     7,813
 message, S4              confirm               confirm with no next     122
                                                block
-message, S5              restart first         order                    200
+message, S5              restart first         order, or older          200
+                                               redirect block taken
+message, N1              both restart          older redirect block     104 to 411
+                         overrides             taken, or ownership
+message, N1 cancel       older redirects       older redirect block     162 to 666
+                         cancelled             taken
+message, N1 misses       older misses          ownership                314 to 949
+                         insert-only
 message, S6              table clear           data                     165
 message, R1 epoch        epoch check           resolution of a block    7,804
                                                not sent
@@ -1517,48 +1524,87 @@ in every run: no handshake completes while the internal reset is asserted,
 no control output is unknown out of reset, offered transfers hold until
 taken, and the register handshake keeps its four-phase order.
 
-The runs are listed below with their seeds and their result on the current
-RTL in the simulator that the sign-off command uses.
+The runs are listed below with their seeds and their result on the RTL of
+commit 9483840 with the testbench of commit 42653e6, in the simulator that the
+sign-off command uses. The results come from the run without a mutant that
+the sign-off mutants check of section 17.3 makes first.
 
-============ ==== ============================================================= ======
-Run          Seed Contents                                                      Result
-============ ==== ============================================================= ======
-workload     1    sustained demand lookups and chained blocks in different      pass
-                  banks, prints the three figures and gives the activity for
-                  power
-epochs       2    old-epoch and wrong-path resolutions (R1)                     pass
-miss         3    fetch past a miss, four misses, fill matching (R9)            pass
-fills        4    held word, confidence, duplicate fills, invalidates (R2)      pass
-shadow       5    indirect dispatch through the shadow map (R4)                 pass
-calls        6    calls, returns and return-stack overflow (R3)                 pass
-stalls       7    fetch and back-end stalls (R12)                               pass
-core_reset   8    core reset alone in mid-traffic (R5, R6, R10)                 pass
-reg_port     9    register map, either reset alone (R10)                        pass
-cases        10   the six cases S1 to S6 and the model counterexamples          pass
-random       1, 2 random traffic with fills, invalidates and mispredicts        pass
-                  against the reference model, one draw of each seed in one
-                  run (``+draws=2``), the second behind a core reset and with
-                  its even seed's mid-traffic core and register-port resets
-============ ==== ============================================================= ======
+============ ======= ============================================================= ======
+Run          Seed    Contents                                                      Result
+============ ======= ============================================================= ======
+workload     1       sustained demand lookups and chained blocks in different      pass
+                     banks, prints the three figures and gives the activity for
+                     power
+epochs       2       old-epoch and wrong-path resolutions (R1), and an exit-table  pass
+                     entry trained from each of prediction entries 1 to 31, which
+                     the block's next visit must find
+miss         3 to 10 fetch past a miss, four misses, fill matching (R9), with the  pass
+                     programs of seeds 3 to 10 in one run (``+draws=8``), each
+                     later program behind a core and translator reset
+fills        4       held word, confidence, duplicate fills, invalidates (R2)      pass
+shadow       5       indirect dispatch through the shadow map (R4)                 pass
+calls        6       calls, returns and return-stack overflow (R3), the chained    pass
+                     rate net of same-bank lookups, and a caller's first call
+                     pushed into each stack entry but entry 1, whose return must
+                     not redirect
+stalls       7       fetch and back-end stalls (R12)                               pass
+core_reset   8       core reset alone in mid-traffic (R5, R6, R10)                 pass
+reg_port     9       register map, either reset alone (R10)                        pass
+cases        10      the six cases S1 to S6 and the model counterexamples          pass
+random       1, 2    random traffic with fills, invalidates and mispredicts        pass
+                     against the reference model, one draw of each seed in one
+                     run (``+draws=2``), the second behind a core reset and with
+                     its even seed's mid-traffic core and register-port resets
+restart      11      a restart one to three cycles behind a mispredict, a shadow   pass
+                     redirect, a redirecting miss, its fill or another restart,
+                     with the fetch queue empty or full, 55 cases judged at the
+                     ports (N1)
+============ ======= ============================================================= ======
 
 The workload run prints ``FIGURE demand_lookups_per_cycle``, ``FIGURE
 chained_blocks_per_cycle`` and ``FIGURE demand_hit_latency_cycles``, against
-the goals of 0.995, 0.995 and 6, and measures 1.000, 1.000 and 5. The miss
-run measures the blocks a cycle between a miss and its fill at four places
-in its loop, with the programs of seeds 3 to 10, and requires 95% of the
-rate before the miss at each of the 32 places. It measures 0.975 to 1.000,
-against 1.000 before the miss.
+the goals of 0.995, 0.995 and 6, and measures 1.000, 1.000 and 5.
+
+The miss run measures the blocks a cycle between a miss and its fill at four
+places in its loop, with each of its eight programs, and requires 95% of the
+rate before the miss at every one of the 32 places. Each place also prints
+its gap cycles and a net rate, which is not judged. On the RTL of commit
+9483840 the run measures 0.975 to 1.000 at all 32 places, against 1.000
+before the miss.
 
 The calls run measures three trained windows (calls and returns, twelve
 frames, and after the overflow) and counts the cycles in which the chain
-reads no block although it has one to read. Such a cycle is excluded when,
-in the cycle before, a lookup in D1 met a chain read of another set on the
-bank of the chain's next block, because that lookup then reads its hit way
-in D2 ahead of the chain (section 5). Chained blocks divided by the
-cycles that are not excluded must be at least 0.995. The run measures 0.833,
-0.830 and 0.833 blocks a cycle with no return redirect, every cycle without
-a block is excluded, and so each window gives 1.000. The design review
-record names the run for each finding.
+reads no block although it has one to read, between two chained blocks of
+one epoch and with ``fetch_ready`` high for the 8 cycles before. Such a cycle
+is excluded when a lookup of the bank of the chain's next block was in D1 in
+the cycle before and met there a chain read of another set on that bank,
+because that lookup then reads its hit way in D2 ahead of the chain (section
+5). The testbench finds these cycles at the ports, from the resolutions
+transferred last and from the bank and set of each fetched block. Chained
+blocks divided by the cycles that are not excluded must be at least 0.995.
+On the RTL of commit 9483840 the run measures 0.833, 0.830 and 0.833 blocks
+a cycle in the three windows, every lost cycle is excluded, and each window
+gives 1.000 net. On the RTL of commit 3adb593 it measured 0.790 blocks a
+cycle, 473 of 631 lost cycles excluded and 0.937 net in the first window
+(0.975 and 0.938 in the others), and so failed. The remaining cycles went to
+link write-backs that the return exit of a block with three callers
+requested at every return (design review record, finding R3).
+
+Each case of the restart run checks its own set-up and fails when the
+timing is not the one that the case names. A monitor at the ports then
+requires the first block offered after the restart's transfer, other than
+the block held in the output register on the transfer edge, to be a redirect
+block of the restart target's translation. The back-end model takes its
+restart block from the ports alone. Where no older decision can fall on the
+transfer edge, exactly one flush (two when the restart target misses) must lie
+between the last block offered before the transfer and the restart's
+redirect block, which catches an older flush that the fetch-queue hold hides
+from the ports. After each case, 400 cycles must give at least 100 commits
+and 50 confirms. On the RTL of commit 9483840 all 55 cases pass. On the RTL
+of commit 3adb593, one case to a simulation, 52 of the 55 fail, 31 of them
+because the back-end model takes an older redirect block for the restart's.
+
+The design review record names the run for each finding.
 
 17.2 Project scripts
 --------------------
@@ -1626,34 +1672,78 @@ mutants on the RTL, bench of     21 of 30 caught (70%, 85% needed), 11 of 20
 07:14                           control mutants (55%, 70% needed)
 mutants on the RTL, bench of     27 of 30 caught (90%) and 18 of 20 control
 commit 998effd                  mutants (90%); both bars met
+mutants on the RTL of commit    29 of 30 caught (96.7%) and 19 of 20 control
+9483840, bench of commit        mutants (95%); both bars met, 419 s
+42653e6
 =============================== ===============================================
 
-The five mutants that the final bench leaves are listed below. Three change
-nothing at the ports, by the reasoning given, and two are weaknesses of the
-bench that stay listed.
+The two mutants that the bench of commit 42653e6 leaves are listed below,
+with their sign-off numbers. Both change nothing at the ports, by the
+reasoning given.
 
 ============================================ ==================================
 Mutant                                       Why it survives
 ============================================ ==================================
-return-stack count resets to 4               the first restart after every
+return-stack count resets to 4 (26)          the first restart after every
                                              reset empties the stack before
                                              the chain can use it
-guest-valid bit of stack entry 6 resets to 1 every call resolution that can
-                                             write the entry's pointer first
-                                             rewrites its guest and valid bits
-fill start condition stuck at 1              it reloads the same operation
-                                             and bank from the head record,
+fill start condition stuck at 1 (99,         it reloads the same operation
+control)                                     and bank from the head record,
                                              which is unchanged during an
                                              operation
-stack slot 9 keeps its old guest address     weakness: shows only on a
-after a flush's push                         caller's first call, before its
-                                             return link is trained, when the
-                                             pointer write races the chain
-tag bit 11 of prediction entry 15's          weakness: needs a block at fetch
-exit-table field stuck at 1                  index 15 that trains the exit
-                                             table and is read again with both
-                                             links below the threshold
 ============================================ ==================================
+
+Three mutants that the bench of commit 998effd left are caught by checks
+added since, as listed below. Mutant 96 had been taken to change nothing at
+the ports, but a caller's first call shows it.
+
+============================================ ==================================
+Mutant                                       Caught by
+============================================ ==================================
+stack slot 9 keeps its old guest address     calls run, first-call check
+after a flush's push (1)                     (``check_first_calls``): the
+                                             return of the first call at depth
+                                             8 redirects
+tag bit 11 of prediction entry 15's          epochs run, exit-table check
+exit-table field stuck at 1 (9)              (``check_exit_table_entries``):
+                                             the next visit of the block
+                                             first run at fetch index 15
+                                             redirects
+guest-valid bit of stack entry 6 resets to 1 calls run, first-call check
+(96, control)                                (``check_first_calls``): the
+                                             return of the first call at depth
+                                             5 redirects
+============================================ ==================================
+
+17.4 Known weaknesses of the testbench
+--------------------------------------
+
+The testbench of commit 42653e6 has the known weaknesses below.
+
+* The rule of section 3.4 that a restart overrides every older redirect is
+  checked only in the restart run. The back-end model of the other runs
+  still recognises its restart's block by the block's identity rather than
+  from the ports.
+* Two partial forms of the restart hold pass the restart run: a D3 miss
+  redirect that the hold does not gate, and a fetch-queue push that the hold
+  does not gate. Both seem to change nothing at the ports, because the hold
+  and the restart's own flush cover them, but that has not been shown. They
+  were tried on scratch copies of the RTL with the N1 fix, before the fixes
+  of R3 and B2, outside the project's checks.
+* The first-call check of the calls run pushes into every return-stack entry
+  but entry 1, and the exit-table check of the epochs run trains from every
+  prediction entry but entry 0 (fetch index 0). A fault confined to either
+  entry is not caught.
+* Random traffic at seed 18, which is not a bench run, fails on the
+  testbench's expectation and not on the design. After a core reset an
+  invalidate-context walk holds the directories of both banks, and the
+  restart waits in D0 behind it as section 5 allows, but the testbench
+  expects the started bit of ``STATUS`` within 8 cycles of the restart's
+  transfer.
+* The condition of the B2 fix that lets a lookup read its hit way while a
+  restart is on hold (section 5) is reached by no run. With the condition
+  removed the testbench still passes, so that part of the fix rests on the
+  reasoning of section 5 alone.
 
 18. Measured figures
 ====================
