@@ -89,6 +89,9 @@ if {$view eq "spef"} {
 # One corner a session: with several loaded, a model takes the slow corner's
 # clock-to-output. The clock ports lose their driving cell, which the model
 # would otherwise add to every arc.
+#
+# The resets' bound is a max delay without clock latency, which Liberty cannot
+# hold, so the model takes them as false paths and carries no arc for them.
 if {$view eq "lib"} {
   set code      [handoff_env HANDOFF_CORNER]
   set mode_sdc  $out_dir/sdc/${design}_func.sdc
@@ -115,7 +118,16 @@ if {$view eq "lib"} {
   if {$dropped != [llength $clock_ports]} {
     error "handoff: $dropped driving cells dropped for the clock ports $clock_ports"
   }
-  write_text $model_sdc [join $kept "\n"]
+  set text [join $kept "\n"]
+
+  # Reset bound to a false path
+  set reset_bound {set_max_delay -ignore_clock_latency\\\n\s+-from \[list \[get_ports \{reg_rst_n\}\]\\\n\s+\[get_ports \{rst_n\}\]\] [0-9.]+\n}
+  set reset_false "# Asynchronous resets into synchronisers carry no arc, the block meets their bound (integration notes, section 2.3)\n"
+  append reset_false "set_false_path -from \[get_ports {rst_n reg_rst_n}\]\n"
+  if {[regsub $reset_bound $text $reset_false text] != 1} {
+    error "handoff: $mode_sdc has no max delay from reg_rst_n and rst_n to replace"
+  }
+  write_text $model_sdc $text
 
   read_sdc $model_sdc
   write_timing_model -library_name ${design}_$code -cell_name $design $out_dir/lib/${design}_$code.lib

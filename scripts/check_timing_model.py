@@ -5,6 +5,7 @@
 
 import argparse
 import glob
+import gzip
 import math
 import os
 import re
@@ -21,6 +22,12 @@ from pathlib import Path
 OPTIMISTIC_PS = 2.0
 OPTIMISTIC_SHARE = 0.01
 PESSIMISTIC_PERIOD_SHARE = 0.02
+
+# Asynchronous resets into synchronisers. Their bound is a max delay without
+# clock latency, which Liberty cannot hold, so the models carry no arc for
+# them. The check requires exactly that, and flat timing within the bound.
+RESET_PORTS = ("rst_n", "reg_rst_n")
+RESET_REASON = "asynchronous reset into a synchroniser, bounded by a max delay without clock latency"
 
 MEASURE = Path(__file__).with_name("check_timing_model.tcl")
 SESSION_SECONDS = 1800
@@ -58,7 +65,9 @@ def corner_libraries(platform, corner):
 # clock uncertainty, so that a port's slack is its requirement against the
 # clock edge at the pins. The clock ports keep no driving cell, as when the
 # models were written. The model side also drops the macros' derate, which
-# names library cells that only the netlist has.
+# names library cells that only the netlist has, and the resets' max delay,
+# which would end at the model's reset pins. Without it a reset pin has a
+# figure only where the model holds a check on it.
 
 def sdc_commands(path):
     text = Path(path).read_text().replace("\\\n", " ")
@@ -96,8 +105,48 @@ def check_constraints(sdc_path):
         for clock in sorted(clocks):
             zero.append(f"set_{port_side[port]}_delay 0 -clock [get_clocks {{{clock}}}] -add_delay [get_ports {{{port}}}]")
     flat = kept + zero
-    model = [command for command in flat if "get_lib_cells" not in command]
+    model = [command for command in flat if "get_lib_cells" not in command and reset_max_delay(command) is None]
     return flat, model, periods, port_clock, clock_ports
+
+
+def reset_max_delay(command):
+    """Value of a max delay from exactly the reset ports, None for any other command."""
+    command = re.sub(r"\s+", " ", command)
+    match = re.match(r"set_max_delay (?:-ignore_clock_latency )?-from (.*\]) (\S+)$", command)
+    if match and set(re.findall(r"get_ports \{([^}]+)\}", match.group(1))) == set(RESET_PORTS):
+        return float(match.group(2))
+    return None
+
+
+def reset_bound(sdc_path):
+    bounds = [reset_max_delay(command) for command in sdc_commands(sdc_path)]
+    bounds = [bound for bound in bounds if bound is not None]
+    return bounds[0] if len(bounds) == 1 else None
+
+
+# =============================================================================
+# Reset ports of a model
+# =============================================================================
+# Timing groups in the pin groups of the resets, or related to them anywhere
+
+def reset_arcs(model_path):
+    opener = gzip.open if str(model_path).endswith(".gz") else open
+    with opener(model_path, "rt") as handle:
+        text = handle.read()
+    arcs = {}
+    for port in RESET_PORTS:
+        start = re.search(r'\bpin\s*\(\s*"?' + re.escape(port) + r'"?\s*\)\s*\{', text)
+        if not start:
+            arcs[port] = None
+            continue
+        depth, end = 1, start.end()
+        while depth and end < len(text):
+            depth += {"{": 1, "}": -1}.get(text[end], 0)
+            end += 1
+        inside = len(re.findall(r"\btiming\s*\(\s*\)", text[start.end():end]))
+        related = len(re.findall(r'related_pin\s*:\s*"' + re.escape(port) + '"', text))
+        arcs[port] = inside + related
+    return arcs
 
 
 # =============================================================================
@@ -245,11 +294,16 @@ def main():
             return 1
 
     flat_sdc, model_sdc, periods, port_clock, clock_ports = check_constraints(arguments.sdc)
+    bound = reset_bound(arguments.sdc)
+    if bound is None:
+        print(f"timing-model-check: FAIL, {arguments.sdc} has no max delay from {' and '.join(RESET_PORTS)}")
+        return 1
     (out / "flat.sdc").write_text("\n".join(flat_sdc) + "\n")
     (out / "model.sdc").write_text("\n".join(model_sdc) + "\n")
     (out / "model_wrapper.v").write_text(wrapper(arguments.netlist, arguments.cell))
 
-    # Two sessions a corner, the flat ones side by side
+    # Three sessions a corner, two of them flat. The bound session reads the
+    # hand-off SDC as it stands, for the resets' max delay slack.
     jobs = {}
     with ThreadPoolExecutor(max_workers=2) as pool:
         for code, spef, model in arguments.corner:
@@ -257,6 +311,8 @@ def main():
             buffers = [path for path in libraries if "_INVBUF_RVT_" in path]
             jobs[(code, "flat")] = pool.submit(measure, arguments.sta, libraries, arguments.netlist, arguments.cell,
                                                spef, out / "flat.sdc", out / f"flat_{code}.tsv", out / f"flat_{code}.log")
+            jobs[(code, "bound")] = pool.submit(measure, arguments.sta, libraries, arguments.netlist, arguments.cell,
+                                                spef, arguments.sdc, out / f"bound_{code}.tsv", out / f"bound_{code}.log")
             jobs[(code, "model")] = pool.submit(measure, arguments.sta, buffers + [model], out / "model_wrapper.v",
                                                 f"{arguments.cell}_model_check", None, out / "model.sdc",
                                                 out / f"model_{code}.tsv", out / f"model_{code}.log")
@@ -265,14 +321,40 @@ def main():
     failed_corners = []
     summary = []
     for code, _, model in arguments.corner:
-        for side in ("flat", "model"):
+        for side in ("flat", "bound", "model"):
             if results[(code, side)] is None:
                 print(f"timing-model-check: FAIL, the {side} timing session at {code} did not finish, see {out}/{side}_{code}.log")
                 return 1
         model_figures = figures(results[(code, "model")], periods, port_clock, clock_ports)
         flat_figures = figures(results[(code, "flat")], periods, port_clock, clock_ports)
+
+        # Resets: no arc in the model, flat timing within the bound
+        print(f"\n{code}: {', '.join(RESET_PORTS)}, {RESET_REASON}")
+        reset_failures = []
+        arcs = reset_arcs(model)
+        for port in RESET_PORTS:
+            held = sorted(key for key in model_figures if key[0] == port)
+            if arcs[port] is None:
+                reset_failures.append(f"{port} is no pin of {Path(model).name}")
+            elif arcs[port] or held:
+                reset_failures.append(f"{port} has {arcs[port]} timing groups and {len(held)} figures in {Path(model).name}")
+            slacks = results[(code, "bound")].get(port)
+            worst = min(slacks[1:3]) if slacks else math.inf
+            if math.isinf(worst):
+                reset_failures.append(f"{port} has no max delay slack in flat timing")
+                print(f"  {port}: no max delay slack in flat timing, model {arcs[port]} timing groups")
+                continue
+            print(f"  {port}: max delay slack {worst:.2f} ps against {bound:.2f} ps in flat timing, "
+                  f"model {arcs[port]} timing groups and {len(held)} figures")
+            if worst < 0:
+                reset_failures.append(f"{port} misses its bound by {-worst:.2f} ps")
+        for key in [key for key in model_figures if key[0] in RESET_PORTS]:
+            del model_figures[key]
+        for key in [key for key in flat_figures if key[0] in RESET_PORTS]:
+            del flat_figures[key]
+
         checked = {port for port, _, _ in set(model_figures) | set(flat_figures)}
-        unchecked = sorted(set(results[(code, "flat")]) - checked - clock_ports)
+        unchecked = sorted(set(results[(code, "flat")]) - checked - clock_ports - set(RESET_PORTS))
         buses = sorted({re.sub(r"\[\d+\]$", "", port) for port in unchecked})
         print(f"\n{code}: {len(unchecked)} ports without a check in either view: {', '.join(buses) or 'none'}")
         if not flat_figures:
@@ -285,16 +367,21 @@ def main():
         for port, name, edge in (missing + extra)[:5]:
             side = "model" if (port, name, edge) in missing else "flat timing"
             print(f"  missing: {port} {name} {edge} has no figure in the {side}")
+        for failure in reset_failures:
+            print(f"  reset: {failure}")
         if failures or missing or extra:
             failed_corners.append(f"{len(failures)} of {count} figures outside tolerance and "
                                   f"{len(missing) + len(extra)} missing at {code} ({Path(model).name})")
+        if reset_failures:
+            failed_corners.append(f"{len(reset_failures)} reset faults at {code} ({Path(model).name})")
         summary.append(f"{count} at {code}")
 
     print()
     if failed_corners:
         print(f"timing-model-check: FAIL, {'; '.join(failed_corners)}")
         return 1
-    print(f"timing-model-check: PASS, every figure within tolerance ({', '.join(summary)})")
+    print(f"timing-model-check: PASS, every figure within tolerance ({', '.join(summary)}), "
+          f"{' and '.join(RESET_PORTS)} without arcs and within their bound")
     return 0
 
 
