@@ -46,7 +46,7 @@ def read_library(path):
                             'sequential': [], 'clock_gate': False}
                     cells[argument] = cell
                 elif kind == 'pin' and depth == 2 and cell is not None:
-                    pin = {'direction': '', 'function': ''}
+                    pin = {'direction': '', 'function': '', 'related': set()}
                     cell['pins'][argument] = pin
                 elif kind in ('ff', 'latch', 'statetable') and depth == 2 and cell is not None:
                     cell['sequential'].append({'kind': kind})
@@ -61,6 +61,8 @@ def read_library(path):
                         cell['clock_gate'] = True
                     elif depth == 3 and stack[2] == 'pin' and key in ('direction', 'function'):
                         pin[key] = value
+                    elif depth == 4 and stack[2] == 'pin' and stack[3] == 'timing' and key == 'related_pin':
+                        pin['related'].add(value)
                     elif depth == 3 and stack[2] in ('ff', 'latch') and cell['sequential']:
                         cell['sequential'][-1][key] = value
             stack.extend([None] * opened)
@@ -404,11 +406,23 @@ def main():
     for name in scan_cells:
         no_twin.pop(name, None)
 
+    # A block's Liberty model leaves out a timing arc from one output to
+    # another (a full adder's CON to SN), and with it the latest path through
+    # such a cell, so synthesis does not use these cells.
+    output_arcs = {}
+    for name, cell in sorted(cells.items()):
+        if name in removed:
+            continue
+        outputs = {pin for pin, data in cell['pins'].items() if data['direction'] == 'output'}
+        for pin in sorted(outputs):
+            for related in sorted(cell['pins'][pin]['related'] & outputs):
+                output_arcs[name] = f'{pin} timed from output {related}'
+
     # Outputs
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     barred = sorted(set(removed) | set(no_twin))
-    barred_in_synthesis = sorted(set(barred) | set(scan_cells))
+    barred_in_synthesis = sorted(set(barred) | set(scan_cells) | set(output_arcs))
     approved = sorted(set(cells) - set(barred))
     write_if_changed(out / 'removed.txt', ''.join(f'{name}\t{removed[name]}\n' for name in sorted(removed)))
     write_if_changed(out / 'dont_use.txt', ''.join(f'{name}\n' for name in barred))
@@ -429,11 +443,13 @@ def main():
     print('  ' + ' '.join(sorted(no_twin)))
     print(f'barred in synthesis only, scan flip-flops put in by the scan swap: {len(scan_cells)}')
     print('  ' + ' '.join(sorted(scan_cells)))
+    print(f'barred in synthesis only, an arc from one output to another: {len(output_arcs)}')
+    print('  ' + ' '.join(sorted(output_arcs)))
     nameless = sorted(name for name in cells if drive_of(name) is None)
     if nameless:
         print(f'no drive field in the name, kept: {" ".join(nameless)}')
     print(f'approved {len(approved)}, removed {len(removed)}, barred {len(barred)}; lists in {out}')
-    if not removed or not approved or not scan_cells:
+    if not removed or not approved or not scan_cells or not output_arcs:
         sys.exit('cell_list: a list is empty, the Liberty was not read as expected')
 
 
