@@ -247,6 +247,7 @@ early: $(PNR_PLACE)
 # an earlier one failed, so that one run lists every miss; the target passes
 # only when every step passes and the verdict is SIGNOFF PASS.
 SIGNOFF_OUT   ?= $(BUILD)/signoff/tcf
+SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS ?= route handoff audit audit-selftest scan-shift xcheck slvt floorplan-check \
                  timing-model-check
@@ -258,7 +259,7 @@ signoff:
 	  echo "signoff: make $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	$(SIGNOFF) run signoff/tcf.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	$(SIGNOFF) run signoff/tcf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
 	echo "signoff: own steps failed:$${failed:- none}"; \
 	echo "signoff: $${verdict:-no verdict line}"; \

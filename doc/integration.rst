@@ -87,13 +87,12 @@ back end waits for ``res_ready`` and then starts fetch with a restart
 
 ``rst_n`` and ``reg_rst_n`` are raw asynchronous inputs, and each reaches
 only the first stage of its synchroniser. The chip drives them from its reset
-controller without reference to either clock. The constraints bound each
-reset net to one core period, 952 ps, from the pin without clock latency, of
-which the block's own wire and setup to the first stage take at most 116 ps
-at SS and 53 ps at FF (flat timing of the hand-off of section 9.1). The
-timing models cannot hold a bound without clock latency, so their setup arcs
-on the two reset pins count the clock tree and must not be used (section
-9.3).
+controller without reference to either clock. The constraints place each
+reset on ``clk`` at the block's mean clock arrival and bound it with a max
+delay of one core period, 952 ps, from the pin to the first stage without
+clock latency at the synchroniser. The block meets this bound itself, with
+the slack given in section 7. The timing models have no arc on the two reset
+pins (section 9.2), so a chip timer finds no check there.
 
 3. Translator link
 ==================
@@ -232,24 +231,39 @@ The inside share is the period less the outside share and the setup
 uncertainty. In mode ``shift`` both clocks run at 10 ns, and the data ports
 keep their functional budgets.
 
+The two resets have no arc in the timing models and are not part of the
+chip's timing of the block. The block meets their bound of 952 ps from the
+pin to the first synchroniser stage itself. The table below gives the flat
+timing of the routed netlist with its SPEF under the hand-off SDC, from the
+hand-off of run 12 (``make timing-model-check``). The slack counts the input
+from the mean clock arrival, as the SDC places it.
+
+============= ======== ========
+Reset         Slack SS Slack FF
+============= ======== ========
+``rst_n``     392.8 ps 650.4 ps
+``reg_rst_n`` 476.3 ps 683.5 ps
+============= ======== ========
+
 8. Floorplan
 ============
 
 8.1 Outline and area
 --------------------
 
-The outline is a 2:1 rectangle at 66% utilisation, with a margin of 2.16 um
-between core and die on every side. It is frozen from the routed area of the
-first full pass: the core is 306.18 x 153.09 um (46,873.1 um2) and the die
-310.50 x 157.41 um (48,875.8 um2). The Kaleidoscope-TCF specification,
-section 14.1, gives the arithmetic. All 20 macros lie in a band 84 um high
+The outline is a 2:1 rectangle. The core, at 66% utilisation, is frozen
+from the routed area of the first full pass at 306.18 x 153.09 um
+(46,873.1 um2). The die adds margins of 2.16 um at the sides and 1.08 um at
+the top and bottom, which makes it 310.50 x 155.25 um (48,205.1 um2), 2:1
+exactly. The Kaleidoscope-TCF specification, section 14.1, gives the
+arithmetic and the choice of margins. All 20 macros lie in a band 84 um high
 along the bottom edge, to the right of a logic column of 30.02 um.
 
 A chip holds eight cores and so eight blocks. The dies alone take
-8 x 48,875.8 = 391,006 um2 (0.391 mm2), and with the halo of section 8.3 on
-three sides 8 x 312.50 x 161.41 = 403,525 um2. The ``area`` of the timing
-models, 30,367 um2, is the area of the block's cells and macros, not of its
-outline.
+8 x 48,205.1 = 385,641 um2 (0.386 mm2), and with the halo of section 8.3 on
+three sides 8 x 312.50 x 159.25 = 398,125 um2. The ``area`` of the timing
+models, 30,600 um2 in run 12, is the area of the block's cells and macros,
+not of its outline.
 
 8.2 Pins
 --------
@@ -295,13 +309,13 @@ pins on the 0.048 um tracks of M4 and M5.
 The supply pins are the block's M9 straps, listed in section 8.2: 14 for
 ``VDD`` and 14 for ``VSS``, 1.6 um wide, upright, at a pitch of 21.6 um, with
 ``VDD`` at x = 7.16 um and ``VSS`` at x = 16.76 um for the first pair, from
-2.151 um to 155.259 um in y. M9 holds nothing else, so the abstract leaves it
+1.071 um to 154.179 um in y. M9 holds nothing else, so the abstract leaves it
 open apart from these pins. The chip joins every strap, either by running its
 own M9 strap of the same net along it (the block placed at a multiple of
 21.6 um in x on a chip mesh of that pitch and offset) or from the pad layer
 above. Below them the block's M8 straps run across the core, 1.6 um wide at
-a pitch of 21.6 um, ``VDD`` centred at y = 8.073 um and ``VSS`` at
-y = 13.857 um for the first pair, and are joined to M9 at every crossing. M8
+a pitch of 21.6 um, ``VDD`` centred at y = 6.993 um and ``VSS`` at
+y = 12.777 um for the first pair, and are joined to M9 at every crossing. M8
 is no pin and stays blocked.
 
 The static IR-drop limit of 3% per rail is measured from the block's M9
@@ -330,9 +344,11 @@ Each view is written in a session of its own, by ``flow/handoff.tcl`` in the
 router, except the SDC, which OpenSTA writes by ``flow/handoff_sdc.tcl``
 (section 9.2). The LEF and the three Liberty files are committed under
 ``lef/`` and ``lib/`` (``make handoff-commit-views`` copies them there), and
-the others are built only. The figures of these notes come from the hand-off of the routed
-database of commit 3adb593, which the flow of run 9 built. Two hand-offs of
-that database, on four threads and on two, gave files equal byte for byte.
+the others are built only. The figures of these notes come from the hand-off of run 12 unless
+they name another run. Two hand-offs of one database, on four threads and on
+two, gave files equal byte for byte, and two builds of run 11 from commit
+f0d73e0 gave equal netlists, SPEF, SDC, LEF and scan lists. The GDS carries
+the time it was written, so its checksum differs from build to build.
 
 ============ ================================ ============================================
 View         File in ``build/handoff``        Contents
@@ -391,9 +407,13 @@ block's derates, 5% on cells and wires and 10% on the macros, but their clock
 to output arcs are written without derate. The chip therefore gives the
 block's instances its own derate of 5%, early and late, as for any cell, and
 no further derate on the checks. Their port checks and arcs carry no clock
-uncertainty, which the chip applies itself. Each clock to output arc is
-written twice, the shorter one in the group that has an ``sdf_cond``, and a
-timer takes the shorter one for hold and the longer one for setup.
+uncertainty, which the chip applies itself. The models have no arc on
+``rst_n`` and ``reg_rst_n``, because their bound is a max delay without
+clock latency, which Liberty cannot hold. They are written with a false path
+from the two pins, and the block meets the bound itself (section 7). Each
+clock to output arc is written twice, the shorter one in the group that has
+an ``sdf_cond``, and a timer takes the shorter one for hold and the longer
+one for setup.
 
 The hand-off SDC is the project's SDC as OpenSTA reads it behind the built
 tree, on the hand-off netlist and SPEF at SS, TT and FF at once. Each port
@@ -418,9 +438,13 @@ clock, no clock uncertainty and no driving cell on the clock pins. For every
 port and edge it takes the setup and hold requirement of an input against
 the clock edge at the pin, and the longest and shortest clock to output of an
 output, and it fails on a figure outside the tolerance below or missing on
-either side. ``make timing-model-check-selftest`` gives the check the FF model
-in place of the SS one, and passes only if the check fails on more than half
-of the SS figures.
+either side. The two resets are checked apart from the other ports. The
+check fails if a model has a timing group on either reset pin or a figure
+for it, or if the max delay slack of either reset is negative at SS or FF in
+flat timing under the hand-off SDC as it stands.
+``make timing-model-check-selftest`` gives the check the FF model in place of
+the SS one, and passes only if the check fails on more than half of the SS
+figures.
 
 The tolerance depends on the direction of the gap. A model that promises more
 than the block gives (a smaller setup or hold requirement, a shorter longest
@@ -438,24 +462,23 @@ asks for more than the block needs only costs the neighbour budget. It is
 held to 2% of the port's clock period (19 ps on ``clk``, 100 ps on
 ``reg_clk``), the share by which the sign-off record lets a slack move.
 
-The hand-off of section 9.1 gave the figures below.
+The hand-off of run 12 gave the figures below, without the two resets.
 
-====== ======= ======= ======================== =========================
-Corner Figures Outside Most optimistic (ps)     Most pessimistic (ps)
-====== ======= ======= ======================== =========================
-SS     2,060   9       +333.6 ``rst_n`` setup   -10.4 ``reg_req`` setup
-FF     2,060   11      +201.4 ``rst_n`` setup   -6.8 ``scan_in[8]`` setup
-====== ======= ======= ======================== =========================
+====== ======= ======= ============================== ============================
+Corner Figures Outside Most optimistic (ps)           Most pessimistic (ps)
+====== ======= ======= ============================== ============================
+SS     2,056   0       +0.5 ``fill_tag[6]`` setup     -10.3 ``fetch_ready`` hold
+FF     2,056   0       +0.3 ``fill_guest[25]`` setup  -5.9 ``fetch_ready`` hold
+====== ======= ======= ============================== ============================
 
-Clock to output is within 1.0 ps at both corners, and 47 ports have no check
+Clock to output is within 0.9 ps at both corners, and 47 ports have no check
 in either view (``fill_reserved``, ``reg_wdata[31:12]`` and ``scan_en``). The
-check fails, on two causes, which stand as misses.
+scan inputs are buffered at the pin. The models have no arc on the resets,
+which meet their bound as in section 7. The check passes.
 
-* ``rst_n`` and ``reg_rst_n``: the models count the clock tree into the setup
-  arc of a path that the constraints bound without clock latency, by up to
-  334 ps at SS. The chip times the resets as in section 2.3.
-* ``scan_in[7]``, ``scan_in[8]``, ``scan_in[9]`` and ``scan_in[13]``: the
-  scan inputs have no buffer at the pin, and up to 14 fF of port wire that the
-  models lump into the pin capacitance. Their hold requirement reads up to
-  7.1 ps too small at SS and 5.9 ps at FF. Until the scan inputs are
-  buffered at the pin, the chip adds 8 ps of hold margin on these four pins.
+The hand-off of run 11 failed on ``fill_valid``, whose setup for a rising
+input read 51.6 ps in the SS model against 58.1 ps in flat timing. Its
+latest path ran from the carry output ``CON`` of a full adder (``FAx1``) to
+its sum output ``SN``, an arc from one output pin to another that the model
+writer leaves out. Synthesis no longer uses cells with such arcs (``FAx1``
+and ``HAxp5``), so no path of the block takes one.

@@ -7,3 +7,5 @@ run,date UTC,RTL,shadow entries,stage reached,setup WNS ps,setup TNS ps,hold WNS
 7,2026-12-20 07:13,RTL of 06:35,64,detailed route + sign-off subset,+43.8,0,+7.2,0 at end,0,n/a,82427,65.8,12.9,run07_electrical.rst
 8,2026-12-20 07:45,35000c3 (frozen),80,GDS,+47.9,0,+6.0,0 at end,0,12626.0,91543,65.89,12.1,run08_freeze.rst
 9,2026-12-20 07:55,35000c3 (frozen) + frozen outline,80,GDS + whole sign-off,+17.1,0,+6.3,0,0,see record,91538,65.75,12.9,run09_signoff.rst
+10,2026-12-20 11:30,3adb593 (frozen RTL) + 2:1 die + M7 grid straps,80,GDS + drc check,+52.4,0,+6.0,0,0,12714.3,91599,66.08,15.73,run10_die_and_grid.rst
+11,2026-12-20 11:52,9483840 (N1/R3/B2 RTL) on the flow of run 10,80,GDS + sign-off subsets,+37.8,0,+10.2,0,0,12747.4,93505,66.15,15.82,run11_rtl_fixes.rst

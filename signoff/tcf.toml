@@ -237,3 +237,14 @@ says    = "reg_ack is unknown"
 name  = "n1_restart_fix_reverted"
 patch = "tests/faults/n1_reverted.patch"
 fails = "bench"
+
+# -----------------------------------------------------------------------------
+# Committed hand-off views, rebuilt by make handoff
+# -----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "lef/tcf.lef"
+built     = "$build/handoff/lef/tcf.lef"
+
+[[rebuilt]]
+committed = "lib/tcf_*.lib"
+built     = "$build/handoff/lib/tcf_*.lib"
