@@ -263,7 +263,7 @@ signoff:
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
 	echo "signoff: own steps failed:$${failed:- none}"; \
 	echo "signoff: $${verdict:-no verdict line}"; \
-	test -z "$$failed" && test "$$verdict" = "SIGNOFF PASS"
+	test -z "$$failed" && [[ "$$verdict" == "SIGNOFF PASS "* ]]
 
 # Executables of the four tools, for a presence check
 print-tools:
