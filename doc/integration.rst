@@ -326,11 +326,15 @@ exit-table macro), and the standard cells follow the activity of the
 testbench's workload run. The current of each rail is given below.
 
 ==== ===================================================================
-Rail Average current at SS
+Rail Average current at SS, workload run (run 12)
 ==== ===================================================================
-VDD  **to be filled from the sign-off power run** (see runs/…)
-VSS  **to be filled from the sign-off power run** (see runs/…)
+VDD  197 mA (124.0 mW at 0.63 V; sign-off puts 108.3 mW of it in the macros,
+     from their Liberty power and the stated estimates)
+VSS  197 mA
 ==== ===================================================================
+
+The static drop in the block at that current is 1.73% on ``VDD`` and 1.42%
+on ``VSS`` (run 12), which leaves the chip 1.27% and 1.58% of its rails.
 
 9. Hand-off views
 =================

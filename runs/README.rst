@@ -11,3 +11,8 @@ fast corner, unless the row says otherwise.
 .. csv-table:: Runs
    :file: runs.csv
    :header-rows: 1
+
+``signoff.csv`` is written by the sign-off command's ``--record`` from the
+whole run of run 12, and the record check holds later runs within 2% of it.
+The pictures are ``layout.png`` (placed) and ``layout_routed.png`` (routed),
+made by ``make picture`` and ``make picture-routed``, of run 12.
