@@ -72,8 +72,8 @@ Macro clock slew       n/a                          53.3 ps (flow report)
 The IR drop of run 9's grid, by sign-off's ir check on the rebuilt layout,
 is 1.576% on VDD (9.93 mV at a bank 1 directory macro) and 1.255% on VSS
 (7.91 mV at an exit-table macro), against 3%. The grid of run 10 was not
-run through the ir check; run 11, with the same grid, was (runs/README.rst
-lists its record). The macro clock nets are unchanged by both fixes, so no
+run through the ir check. Run 12, with the same grid and the changed RTL,
+gave 1.734% on VDD and 1.419% on VSS (runs/run12_signoff.rst). The macro clock nets are unchanged by both fixes, so no
 before-and-after figure of their slew and insertion is given here.
 
 4. What was not run
