@@ -10,3 +10,4 @@ run,date UTC,RTL,shadow entries,stage reached,setup WNS ps,setup TNS ps,hold WNS
 10,2026-12-20 11:30,3adb593 (frozen RTL) + 2:1 die + M7 grid straps,80,GDS + drc check,+52.4,0,+6.0,0,0,12714.3,91599,66.08,15.73,run10_die_and_grid.rst
 11,2026-12-20 11:52,9483840 (N1/R3/B2 RTL) on the flow of run 10,80,GDS + sign-off subsets,+37.8,0,+10.2,0,0,12747.4,93505,66.15,15.82,run11_rtl_fixes.rst
 12,2026-12-20 13:17,d9d4a3b (clean clone; RTL 9483840; no output-to-output arc cells),80,GDS + make signoff: SIGNOFF PASS,+40.7 (sign-off),0,+9.7 (sign-off),0,0,12712.9,90257,66.25,16.78,run12_signoff.rst
+12r,2026-12-20 14:47,b86942e (same clone and layout as run 12),80,make signoff --release: SIGNOFF PASS,+40.7 (sign-off),0,+9.7 (sign-off),0,0,12712.9,90257,66.25,16.78,release_1.0.rst

@@ -55,13 +55,18 @@ rest on their typical-only views and on estimates, and are estimates there.
 
 ## Status
 
-`make signoff` on a clean clone of commit d9d4a3b (run 12) gave
-**SIGNOFF PASS** (30 checks passed; frozen, antenna, levels and record not
-applicable) with every own script passing: the cell-list audit, the scan
-shift simulation, the four-state reset check, the SLVT share, the floorplan
-and scan check and the timing-model check. The target itself exited with an
-error on that passing run, because it compared the whole verdict line; that
-comparison is fixed in commit b86942e. `signoff/pending` is empty.
+The design is **signed off** and released as 1.0 (tag `v1.0`). `make signoff`
+on a clean clone of commit d9d4a3b (run 12) gave **SIGNOFF PASS** (30 checks
+passed; frozen, antenna, levels and record not applicable) with every own
+script passing: the cell-list audit, the scan shift simulation, the
+four-state reset check, the SLVT share, the floorplan and scan check and the
+timing-model check. That run also wrote runs/signoff.csv. The target itself
+exited with an error on that passing run, because it compared the whole
+verdict line; the comparison was fixed in commit b86942e. The release run,
+`make signoff` with `--release` on the same clone at b86942e, gave SIGNOFF
+PASS with 31 checks passed, the record check among them, and `make` exited
+0 after 3,399 s ([runs/release_1.0.rst](runs/release_1.0.rst)).
+`signoff/pending` is empty.
 
 Closed: the RTL at full size with its testbench, reference model and Murphi
 models; review findings N1 (a restart now overrides every older redirect),
@@ -77,10 +82,10 @@ from run 8; the die's margins were set to 2:1 in run 10.
 
 Open or not run:
 
-- The release run (`signoff run --release`) and the release record.
 - Two mutants survive (26, 99; specification, section 17.3), and the
   bench's known weaknesses are listed in section 17.4.
-- The DRC deck ran on 103 of the die's 512 windows, as sign-off draws them.
+- The DRC deck ran on 103 of the die's 512 windows, as sign-off draws them;
+  a second draw (`--seed 2`) on the same layout passed too.
 - The macros have typical-only timing views and estimated power.
 
 ## Building and testing
