@@ -1,0 +1,281 @@
+diff -ruN a/tb/tcf_tb.sv b/tb/tcf_tb.sv
+--- a/tb/tcf_tb.sv
++++ b/tb/tcf_tb.sv
+@@ -279,6 +279,7 @@
+   longint      count_redirect_blocks = 0;
+   longint      count_misses = 0;
+   longint      count_shadow = 0;
++  longint      count_chained = 0;
+   longint      event_edges [$];
+   bit          restart_seen = 1'b0;
+   longint      first_ready_edge = -1;
+@@ -1115,6 +1116,9 @@
+     fetched_t taken;
+     taken = fetch_offer;
+     taken.take_edge = edge_number;
++    if (taken.source == SOURCE_CHAIN || taken.source == SOURCE_STACK) begin
++      count_chained++;
++    end
+     if (measuring) begin
+       measure_blocks++;
+       if (taken.source == SOURCE_CHAIN) begin
+@@ -1228,6 +1232,7 @@
+     count_redirect_blocks = 0;
+     count_misses      = 0;
+     count_shadow      = 0;
++    count_chained     = 0;
+     restart_seen      = 1'b0;
+     seen_redirect     = 1'b0;
+     last_redirect_epoch = 0;
+diff -ruN a/tb/tcf_tb_registers.svh b/tb/tcf_tb_registers.svh
+--- a/tb/tcf_tb_registers.svh
++++ b/tb/tcf_tb_registers.svh
+@@ -13,7 +13,9 @@
+   localparam logic [11:0] ADDRESS_REDIRECTS = 12'h014;
+   localparam logic [11:0] ADDRESS_MISSES    = 12'h018;
+   localparam logic [11:0] ADDRESS_SHADOW    = 12'h01C;
+-  localparam logic [31:0] ID_VALUE          = 32'h5443_0100;
++  localparam logic [11:0] ADDRESS_CHAINED   = 12'h020;
++  localparam logic [11:0] ADDRESS_UNMAPPED  = 12'h024;
++  localparam logic [31:0] ID_VALUE          = 32'h5443_0101;
+ 
+   // ===========================================================================
+   // Driver state, in the reg_clk domain
+@@ -42,6 +44,7 @@
+   longint       snapshot_redirects;
+   longint       snapshot_misses;
+   longint       snapshot_shadow;
++  longint       snapshot_chained;
+ 
+   // ===========================================================================
+   // Expected values
+@@ -106,6 +109,11 @@
+           check_counter("SHADOW", value, snapshot_shadow, count_shadow + recent_events(to_edge));
+         end
+       end
++      ADDRESS_CHAINED: begin
++        if (counters_valid) begin
++          check_counter("CHAINED", value, snapshot_chained, count_chained);
++        end
++      end
+       default: begin
+         if (value != 0) fail($sformatf("unmapped address %h reads %h", address, value));
+       end
+@@ -168,6 +176,7 @@
+             snapshot_redirects         = count_redirect_blocks;
+             snapshot_misses            = count_misses;
+             snapshot_shadow            = count_shadow;
++            snapshot_chained           = count_chained;
+             if (register_op.write && register_op.address == ADDRESS_CONTROL) begin
+               log_value(control_edges, control_values, edge_number, -1);
+             end
+@@ -258,7 +267,7 @@
+ 
+   task automatic register_check_all();
+     logic [31:0] value;
+-    for (int address = 0; address < 32; address += 4) begin
++    for (int address = 0; address <= ADDRESS_CHAINED; address += 4) begin
+       register_read(address[11:0], value);
+     end
+   endtask
+diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
+--- a/tb/tcf_tb_tests.svh
++++ b/tb/tcf_tb_tests.svh
+@@ -63,6 +63,16 @@
+     measuring           = 1'b0;
+   endtask
+ 
++  // Reads of CHAINED in the background, one every `gap` cycles
++  task automatic post_chained_reads(int count, int gap);
++    fork
++      for (int i = 0; i < count; i++) begin
++        wait_cycles(gap);
++        register_post(1'b0, ADDRESS_CHAINED, 0);
++      end
++    join_none
++  endtask
++
+   function automatic real rate(longint count);
+     return (measure_edges > 0) ? real'(count) / real'(measure_edges) : 0.0;
+   endfunction
+@@ -111,7 +121,7 @@
+       fail($sformatf("translator holds %0d credits with no record outstanding, expected 4", credits));
+     end
+     register_check_all();
+-    register_read(12'h020, value);
++    register_read(ADDRESS_UNMAPPED, value);
+     $display("INFO edges %0d commits %0d redirects %0d (shadow %0d) misses %0d resolutions %0d dropped %0d",
+              edge_number, commits, count_redirects, count_shadow, count_misses, count_resolutions, count_dropped);
+     $display("INFO sources chain %0d demand %0d shadow %0d stack %0d, low confidence %0d",
+@@ -377,6 +387,7 @@
+ 
+     // Training passes until the chain runs at one block a cycle
+     for (int window = 0; window < 40; window++) begin
++      register_post(1'b0, ADDRESS_CHAINED, 0);
+       measure_window(256);
+       if (rate(measure_blocks) > 0.99) begin
+         break;
+@@ -399,6 +410,7 @@
+     wait_cycles(64);
+ 
+     // Throughput window
++    post_chained_reads(12, 480);
+     measure_window(6000);
+     demand_rate = rate(measure_resolutions);
+     chain_rate  = rate(measure_chain);
+@@ -412,6 +424,7 @@
+       guest.set_policy((i == 0) ? loop[10] : (i == 1) ? loop[37] : loop[52], POLICY_PERIOD, 2);
+     end
+     for (int guard = 0; guard < 80 && latency_samples < 16; guard++) begin
++      register_post(1'b0, ADDRESS_CHAINED, 0);
+       wait_cycles(100);
+     end
+     measuring_latency = 1'b0;
+@@ -517,6 +530,9 @@
+       if (rng.chance(10)) begin
+         register_post(1'b0, rng.range(0, 9) * 4, 0);
+       end
++      if (ticks % 10 == 5) begin
++        register_post(1'b0, ADDRESS_CHAINED, 0);
++      end
+       if (rng.chance(4)) begin
+         register_post(1'b1, ADDRESS_CONTROL, rng.range(0, 15));
+       end
+@@ -525,12 +541,14 @@
+       end
+       if (draw_seed % 2 == 0 && ticks == 90) begin
+         core_reset(rng.range(0, 8), rng.range(0, 5));
++        register_post(1'b0, ADDRESS_CHAINED, 0);
+       end
+       if (draw_seed % 2 == 0 && ticks == 120) begin
+         reg_rst_n = 1'b0;
+         wait_cycles(30);
+         reg_rst_n = 1'b1;
+         register_post(1'b0, ADDRESS_ID, 0);
++        register_post(1'b0, ADDRESS_CHAINED, 0);
+       end
+     end
+     register_wait_idle();
+@@ -1570,6 +1588,7 @@
+     if (source_count[SOURCE_STACK] == 0) begin
+       fail("no block from the return stack");
+     end
++    register_post(1'b0, ADDRESS_CHAINED, 0);
+ 
+     // Eleven nested calls below one from the main loop fill all 12 entries: once
+     // trained, every call and return is predicted
+@@ -1784,11 +1803,12 @@
+   endtask
+ 
+   task automatic test_core_reset();
+-    int     ring [$];
+-    int     handlers [$];
+-    int     victim;
+-    longint commits_before;
+-    int     waited;
++    int          ring [$];
++    int          handlers [$];
++    int          victim;
++    longint      commits_before;
++    int          waited;
++    logic [31:0] value;
+ 
+     build_random_program(24, ring, handlers);
+     for (int i = 0; i < guest.block_count; i++) begin
+@@ -1810,11 +1830,13 @@
+       rst_n = 1'b0;
+       translator_reset();
+       register_post(1'b0, ADDRESS_STATUS, 0);
++      register_post(1'b0, ADDRESS_CHAINED, 0);
+       wait_cycles(3 + lead);
+       core_release(lead);
+       schedule_insert(guest.at(committed_position).block);
+       commits_before = commits;
+       wait_cycles(900);
++      register_read(ADDRESS_CHAINED, value);
+       if (first_fill_edge != first_free_edge + 1) begin
+         fail($sformatf("first record after the reset seen at edge %0d, the first credit at %0d", first_fill_edge,
+                        first_free_edge));
+@@ -1842,6 +1864,7 @@
+     @(negedge clk);
+     guest.jump(committed_position, victim);
+     core_reset(2, 0);
++    register_post(1'b0, ADDRESS_CHAINED, 0);
+     commits_before = commits;
+     wait_cycles(1200);
+     if (commits == commits_before) begin
+@@ -1856,9 +1879,25 @@
+       fail("core stopped while the register port was in reset");
+     end
+     register_post(1'b0, ADDRESS_ID, 0);
++    register_post(1'b0, ADDRESS_CHAINED, 0);
+     reg_rst_n = 1'b1;
+     register_wait_idle();
+     wait_cycles(500);
++
++    // Core reset alone in mid-traffic, then a CHAINED read in its first cycle.
++    // The table starts empty after each reset above, so most of them find
++    // CHAINED still at 0; this one comes after the longer traffic above.
++    if (count_chained == 0) begin
++      fail("no chained block transferred before the last core reset");
++    end
++    rst_n = 1'b0;
++    translator_reset();
++    wait_cycles(4);
++    register_post(1'b0, ADDRESS_CHAINED, 0);
++    wait_cycles(12);
++    core_release(0);
++    register_wait_idle();
++    wait_cycles(500);
+   endtask
+ 
+   // ===========================================================================
+@@ -1883,7 +1922,7 @@
+     for (int i = 0; i < 33; i++) begin
+       register_vectors[i] = 'x;
+     end
+-    $readmemh("tests/cases/register_map.hex", register_vectors);
++    $readmemh("tests/cases/register_map_eco1.hex", register_vectors);
+     vectors_run = 0;
+     foreach (register_vectors[i]) begin
+       if ($isunknown(register_vectors[i])) begin
+@@ -1901,7 +1940,7 @@
+       end
+     end
+     if (vectors_run != 33) begin
+-      fail($sformatf("%0d of 33 register vectors read from tests/cases/register_map.hex", vectors_run));
++      fail($sformatf("%0d of 33 register vectors read from tests/cases/register_map_eco1.hex", vectors_run));
+     end
+     register_check_all();
+ 
+@@ -1945,6 +1984,7 @@
+     end
+     register_post(1'b0, ADDRESS_CONTROL, 0);
+     register_post(1'b0, ADDRESS_REGION, 0);
++    register_post(1'b0, ADDRESS_CHAINED, 0);
+     reg_rst_n = 1'b1;
+     register_wait_idle();
+ 
+@@ -1981,6 +2021,7 @@
+     wait_cycles(4);
+     register_post(1'b0, ADDRESS_ID, 0);
+     register_post(1'b1, ADDRESS_CONTROL, 32'h0000_0009);
++    register_post(1'b0, ADDRESS_CHAINED, 0);
+     wait_cycles(30);
+     core_release(0);
+     register_wait_idle();
+diff -ruN a/tb/tcf_xcheck_tb.sv b/tb/tcf_xcheck_tb.sv
+--- a/tb/tcf_xcheck_tb.sv
++++ b/tb/tcf_xcheck_tb.sv
+@@ -380,9 +380,10 @@
+       end
+     end
+ 
+-    // Register reads: ID and REDIRECTS
++    // Register reads: ID, REDIRECTS and CHAINED
+     register_read(12'h000);
+     register_read(12'h014);
++    register_read(12'h020);
+     wait_clk(50);
+ 
+     report();
