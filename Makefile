@@ -220,6 +220,7 @@ bench:
 include flow/stages.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include flow/eco.mk
 
 # =============================================================================
 # Sign-off runs of CI

@@ -1,0 +1,153 @@
+# =============================================================================
+# eco.mk  Revision 1.1: patched sources, synthesis and ECO on 1.0
+# =============================================================================
+
+ECO_NAME     := eco1
+ECO_DIR      := $(BUILD)/$(ECO_NAME)
+ECO_SRC      := $(ECO_DIR)/src
+ECO_PATCHES  := eco/rtl.patch eco/bench.patch
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SYNTH    := $(ECO_DIR)/synth/tcf.v
+ECO_PNR      := $(ECO_DIR)/pnr
+ECO_DB       := $(ECO_PNR)/5_eco.odb
+ECO_FINAL    := $(ECO_PNR)/final.def
+ECO_GDS      := $(ECO_PNR)/final.gds
+ECO_BASE_DB  := $(PNR_ROUTE)
+
+.PHONY: eco eco-sources eco-synth eco-bench eco-route
+
+# =============================================================================
+# Patched sources
+# =============================================================================
+# The released sources are copied and patched under the build folder, so that
+# the 1.0 files stay as they were released. The copy has the project's layout
+# (rtl/, tb/, model/) and a design description that names it.
+ECO_SOURCE_FILES = $(ECO_PATCHES) design.json scripts/eco_design.py \
+                   $(sort $(wildcard rtl/*.sv tb/* model/*.sv))
+STAMP_FILES_ecosrc = $(ECO_SOURCE_FILES)
+
+$(ECO_SRC)/design.json: $(STAMPS)/ecosrc.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch \
+	    || { echo "eco-sources: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	test -z "$$(find $(ECO_SRC) -name '*.rej')"
+	$(PYTHON) scripts/eco_design.py --design design.json --root $(ECO_SRC) --out $@
+
+$(ECO_RTL): $(ECO_SRC)/design.json ;
+
+eco-sources: $(ECO_SRC)/design.json
+
+include tools/eco_synth.mk
+
+# =============================================================================
+# Cones of the patch
+# =============================================================================
+# The registers that the patch changes, besides those it adds
+ECO_CHANGED := u_regs.read_data*
+ECO_PATCH   := $(ECO_PNR)/eco_patch.txt
+
+STAMP_FILES_ecocones = scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH)
+STAMP_WORDS_ecocones = $(ECO_CHANGED)
+
+$(STAMPS)/ecocones.sha: $(SYNTH_NETLIST) $(ECO_SYNTH)
+
+$(ECO_PATCH): $(STAMPS)/ecocones.sha
+	mkdir -p $(ECO_PNR)
+	$(PYTHON) scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH) --lef $(LEF_FILES) \
+	  --changed '$(ECO_CHANGED)' --out $@.new --report $(ECO_PNR)/eco_cones.txt
+	mv $@.new $@
+
+# =============================================================================
+# ECO on the routed 1.0 database
+# =============================================================================
+STAMP_FILES_eco = flow/eco.tcl flow/setup.tcl flow/report.tcl $(ECO_PATCH) $(PNR_ROUTE) \
+                  $(PNR_DIR)/scan_chains_cts.txt $(FUNC_SDC) $(DONT_USE)
+
+$(STAMPS)/eco.sha: $(ECO_PATCH) $(PNR_ROUTE)
+
+$(ECO_DB): $(STAMPS)/eco.sha
+	mkdir -p $(ECO_PNR)
+	DB_IN=$(PNR_ROUTE) PNR_DIR=$(ECO_PNR) ECO_PATCH=$(ECO_PATCH) ECO_CHAINS_IN=$(PNR_DIR)/scan_chains_cts.txt \
+	  $(PNR) flow/eco.tcl > $(ECO_PNR)/5_eco.log 2>&1 \
+	  || { tail -20 $(ECO_PNR)/5_eco.log; exit 1; }
+
+$(ECO_FINAL): $(ECO_DB)
+	cp $(ECO_PNR)/5_eco.def $@
+
+$(ECO_GDS): $(ECO_FINAL) flow/gds.py
+	$(KLAYOUT) -zz -rd def_file=$(ECO_FINAL) -rd out_file=$@ -r flow/gds.py > $(ECO_PNR)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_PNR)/gds.log; exit 1; }
+
+eco-route: $(ECO_DB) $(ECO_FINAL) $(ECO_GDS)
+
+eco: eco-sources eco-synth eco-route
+
+# =============================================================================
+# Views and own checks of 1.1
+# =============================================================================
+# The block's own rules, run on the ECO's layout and patched RTL by a second
+# make with the ECO's folders. The checks, like the block's, rebuild nothing
+# and judge what has been built.
+ECO_CHAINS := $(ECO_PNR)/scan_chains_cts.txt
+ECO_MAKE    = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) PNR_DIR=$(ECO_PNR) STAMPS=$(ECO_DIR)/stamps \
+              CELLLIST_DIR=$(CELLLIST_DIR) \
+              RTL_FILES="$(ECO_RTL)" HANDOFF_DB=$(ECO_DB) HANDOFF_DEF=$(ECO_FINAL) HANDOFF_GDS=$(ECO_GDS) \
+              HANDOFF_CHAINS=$(ECO_CHAINS) SCAN_NETLIST=$(ECO_PNR)/5_eco.v SCAN_CHAINS=$(ECO_CHAINS) \
+              SLVT_FILES="$(ECO_PNR)/5_eco.v $(ECO_FINAL)" XCHECK_TB=$(ECO_SRC)/tb/tcf_xcheck_tb.sv
+
+ECO_CHECKS := eco-audit eco-scan-shift eco-xcheck eco-slvt eco-floorplan-check eco-pin-check eco-timing-model-check
+
+.PHONY: eco-handoff eco-commit-views eco-own-checks eco-picture $(ECO_CHECKS)
+
+eco-handoff: eco-route
+	$(ECO_MAKE) handoff
+
+eco-audit:
+	$(ECO_MAKE) audit
+
+eco-scan-shift:
+	$(ECO_MAKE) scan-shift
+
+eco-xcheck:
+	$(ECO_MAKE) xcheck
+
+eco-slvt:
+	$(ECO_MAKE) slvt
+
+eco-timing-model-check:
+	$(ECO_MAKE) timing-model-check
+
+# Floorplan, pin, layer and scan targets on the routed 1.1 layout, with the
+# settings of the 1.0 floorplan
+eco-floorplan-check:
+	CHECK_DEF=$(ECO_FINAL) CHECK_SETTINGS=$(PNR_DIR)/floorplan_settings.tcl \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# Ports and pins are frozen, so the pin table of 1.1 is the committed one
+eco-pin-check:
+	mkdir -p $(ECO_DIR)/checks
+	$(PYTHON) scripts/pin_table.py --def $(ECO_FINAL) --rst $(ECO_DIR)/checks/tcf_pins.rst \
+	  --csv $(ECO_DIR)/checks/tcf_pins.csv
+	diff doc/tcf_pins.rst $(ECO_DIR)/checks/tcf_pins.rst
+	diff doc/tcf_pins.csv $(ECO_DIR)/checks/tcf_pins.csv
+	@echo "eco-pin-check: the pins of 1.1 are those of the pin table"
+
+eco-own-checks: $(ECO_CHECKS)
+
+# The 1.1 models go to a folder of their own, which no pattern of the 1.0
+# configuration matches
+eco-commit-views: eco-handoff
+	mkdir -p lib/1.1
+	cp $(ECO_DIR)/handoff/lib/tcf_SS.lib $(ECO_DIR)/handoff/lib/tcf_TT.lib $(ECO_DIR)/handoff/lib/tcf_FF.lib lib/1.1/
+
+# Routed picture with the cells of the ECO marked
+eco-picture: eco-route
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL) PICTURE_PNG=$(abspath $(ECO_PNR)/layout_eco.png) \
+	  PICTURE_MARK=$(ECO_NAME)_ PICTURE_MARK_LIST=$(abspath $(ECO_PNR)/eco_changes.txt) \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(ECO_PNR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_PNR)/picture.log; exit 1; }
+	test -s $(ECO_PNR)/layout_eco.png
