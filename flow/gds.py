@@ -67,5 +67,8 @@ for info in list(layout.layer_infos()):
         target = layout.layer(info.layer, 0)
         top.shapes(target).insert(top.shapes(source))
 
-layout.write(out_file)
+# The file carries no write time, so that it repeats from build to build.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print(f"gds: wrote {out_file} from {def_file}, {len(gds_files)} cell libraries")
