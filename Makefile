@@ -71,7 +71,7 @@ $(STAMPS)/%.sha: FORCE
 
 FORCE:
 
-.PHONY: all synth celllist timing audit audit-selftest equiv equiv-selftest model bench test early \
+.PHONY: all synth celllist timing audit audit-selftest equiv equiv-selftest model bench test eco-test early \
         signoff print-tools clean FORCE
 
 all: synth audit-selftest audit
@@ -235,36 +235,61 @@ EARLY_DEF   ?= $(PNR_DIR)/2_place.def
 test: audit-selftest floorplan-check-selftest
 	$(SIGNOFF) run signoff/tcf.toml -j $(THREADS) --only $(TEST_CHECKS) --out $(BUILD)/signoff-test
 
+# The sign-off checks of the 1.1 sources and bench
+ECO_TEST_CHECKS ?= lock,design,bench
+
+eco-test: eco-sources
+	$(SIGNOFF) run signoff/tcf_eco1.toml -j $(THREADS) --only $(ECO_TEST_CHECKS) --out $(BUILD)/signoff-eco-test
+
 # Constraints and taps of the placed design
 early: $(PNR_PLACE)
 	$(SIGNOFF) run signoff/tcf.toml -j $(THREADS) --early $(EARLY_DEF) --out $(BUILD)/signoff-early
 
 # =============================================================================
-# Sign-off of the block
+# Sign-off of the block and of its revisions
 # =============================================================================
 
-# Every result rebuilt to GDS and the hand-off views, the own scripts, then the
-# whole sign-off run in both modes at every corner. Each step runs even when
-# an earlier one failed, so that one run lists every miss; the target passes
-# only when every step passes and the verdict is SIGNOFF PASS.
-SIGNOFF_OUT   ?= $(BUILD)/signoff/tcf
-SIGNOFF_JOBS  ?= 4
-SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS ?= route handoff audit audit-selftest scan-shift xcheck slvt floorplan-check \
-                 timing-model-check
+# Every result rebuilt to GDS and the hand-off views, 1.0 and the 1.1 ECO on
+# it, the own scripts on each, then the whole sign-off run of each
+# configuration in both modes at every corner, side by side unless
+# SIGNOFF_SERIAL is set. Each step runs even when an earlier one failed, so
+# that one run lists every miss; the target passes only when every step
+# passes and both verdicts are SIGNOFF PASS.
+SIGNOFF_OUT       ?= $(BUILD)/signoff/tcf
+SIGNOFF_JOBS      ?= 4
+SIGNOFF_FLAGS     ?=
+SIGNOFF_STEPS     ?= route handoff audit audit-selftest scan-shift xcheck slvt floorplan-check \
+                     timing-model-check
+ECO_SIGNOFF_OUT   ?= $(BUILD)/signoff/tcf_eco1
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+ECO_SIGNOFF_STEPS ?= eco eco-handoff eco-own-checks
+SIGNOFF_SERIAL    ?=
+
+# $(call signoff_run,CONFIG,FLAGS,OUT) runs one configuration into OUT.log
+signoff_run = $(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) $(2) --out $(3) > $(3).log 2>&1
 
 signoff:
-	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(ECO_SIGNOFF_OUT))
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
 	  echo "signoff: make $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	$(SIGNOFF) run signoff/tcf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	if [ -n "$(SIGNOFF_SERIAL)" ]; then \
+	  $(call signoff_run,signoff/tcf.toml,$(SIGNOFF_FLAGS),$(SIGNOFF_OUT)); \
+	  $(call signoff_run,signoff/tcf_eco1.toml,$(ECO_SIGNOFF_FLAGS),$(ECO_SIGNOFF_OUT)); \
+	else \
+	  $(call signoff_run,signoff/tcf.toml,$(SIGNOFF_FLAGS),$(SIGNOFF_OUT)) & \
+	  $(call signoff_run,signoff/tcf_eco1.toml,$(ECO_SIGNOFF_FLAGS),$(ECO_SIGNOFF_OUT)); \
+	  wait; \
+	fi; \
+	tail -3 $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
+	eco_verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(ECO_SIGNOFF_OUT).log | tail -1); \
 	echo "signoff: own steps failed:$${failed:- none}"; \
-	echo "signoff: $${verdict:-no verdict line}"; \
-	test -z "$$failed" && [[ "$$verdict" == "SIGNOFF PASS "* ]]
+	echo "signoff: tcf $${verdict:-no verdict line}"; \
+	echo "signoff: tcf_eco1 $${eco_verdict:-no verdict line}"; \
+	test -z "$$failed" && [[ "$$verdict" == "SIGNOFF PASS "* ]] && [[ "$$eco_verdict" == "SIGNOFF PASS "* ]]
 
 # Executables of the four tools, for a presence check
 print-tools:

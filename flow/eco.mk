@@ -14,7 +14,7 @@ ECO_FINAL    := $(ECO_PNR)/final.def
 ECO_GDS      := $(ECO_PNR)/final.gds
 ECO_BASE_DB  := $(PNR_ROUTE)
 
-.PHONY: eco eco-sources eco-synth eco-bench eco-route
+.PHONY: eco eco-sources eco-synth eco-route
 
 # =============================================================================
 # Patched sources
@@ -101,7 +101,7 @@ ECO_MAKE    = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) PNR_DIR=$(ECO_PNR) S
 
 ECO_CHECKS := eco-audit eco-scan-shift eco-xcheck eco-slvt eco-floorplan-check eco-pin-check eco-timing-model-check
 
-.PHONY: eco-handoff eco-commit-views eco-own-checks eco-picture $(ECO_CHECKS)
+.PHONY: eco-handoff eco-commit-views eco-own-checks eco-picture eco-nets $(ECO_CHECKS)
 
 eco-handoff: eco-route
 	$(ECO_MAKE) handoff
@@ -145,9 +145,24 @@ eco-commit-views: eco-handoff
 	cp $(ECO_DIR)/handoff/lib/tcf_SS.lib $(ECO_DIR)/handoff/lib/tcf_TT.lib $(ECO_DIR)/handoff/lib/tcf_FF.lib lib/1.1/
 
 # Routed picture with the cells of the ECO marked
-eco-picture: eco-route
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL) PICTURE_PNG=$(abspath $(ECO_PNR)/layout_eco.png) \
-	  PICTURE_MARK=$(ECO_NAME)_ PICTURE_MARK_LIST=$(abspath $(ECO_PNR)/eco_changes.txt) \
-	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(ECO_PNR)/picture.log 2>&1 \
+eco-picture:
+	$(KLAYOUT) -zz -rd def_file=$(ECO_FINAL) -rd mark_list=$(ECO_PNR)/eco_changes.txt \
+	  -rd out_file=$(ECO_PNR)/layout_eco.png -r flow/picture_marked.py > $(ECO_PNR)/picture.log 2>&1 \
 	  || { tail -20 $(ECO_PNR)/picture.log; exit 1; }
+	tail -1 $(ECO_PNR)/picture.log
 	test -s $(ECO_PNR)/layout_eco.png
+
+# =============================================================================
+# Equivalence of the 1.1 netlist with the patched RTL
+# =============================================================================
+# The hints are those of the 1.0 synthesis, whose netlist the ECO kept.
+.PHONY: eco-equiv
+
+eco-equiv:
+	EQUIV_NETLIST=$(ECO_PNR)/5_eco.v EQUIV_TEMPLATE=$(EQUIV_TEMPLATE) STAGES=$(SYNTH_DIR)/stages \
+	  RTL_FILES="$(ECO_RTL)" $(EQUIV_SCRIPT) $(ECO_DIR)/equiv
+
+# Nets whose wiring the ECO changed, by cause, for the run record
+eco-nets:
+	$(PYTHON) scripts/eco_nets.py --before $(PNR_FINAL) --after $(ECO_FINAL) --record $(ECO_PNR)/eco_changes.txt \
+	  --out $(ECO_PNR)/eco_nets.txt

@@ -54,6 +54,27 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Timing of the registers that the patch adds or changes, found by name
+proc report_patch_endpoints {file} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match u_regs.read_data* $name] || [string match u_regs.chained_* $name]} {
+      lappend pins [get_pins [string map {[ \\[ ] \\]} $name]/D]
+    }
+  }
+  set handle [open $file w]
+  puts $handle "[llength $pins] endpoints"
+  close $handle
+  if {[llength $pins] > 0} {
+    report_checks -path_delay max -to $pins -group_path_count 3 -digits 1 >> $file
+    report_checks -path_delay min -to $pins -group_path_count 3 -digits 1 >> $file
+  }
+}
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_patch_endpoints $pnr_dir/reports/5_eco_endpoints_before.txt
+
 global_route -start_incremental
 
 # -----------------------------------------------------------------------------
@@ -555,3 +576,4 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set stage 5_eco_routed
 set report_congestion 0
 source [file join [file dirname [info script]] report.tcl]
+report_patch_endpoints $pnr_dir/reports/5_eco_endpoints_after.txt

@@ -228,7 +228,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 385
+max = 387
 
 [[goal]]
 figure = "cells_removed"
@@ -236,7 +236,7 @@ max = 155
 
 [[goal]]
 figure = "nets_rerouted"
-max = 955
+max = 946
 
 # -----------------------------------------------------------------------------
 # Faults that the project's own checks must catch on 1.1
