@@ -441,3 +441,79 @@ restart and the message model's case protocol_case7.
 The fix of S4 adds two outputs to the resolution port, ``res_confirm`` and
 ``res_confirm_seq``, which the plan's port list did not have. No other
 finding changes a port.
+
+5. Revision 1.1
+===============
+
+Revision 1.1 adds the ``CHAINED`` counter and sets ``ID`` to 0x54430101 by a
+functional ECO on the routed 1.0 database (specification, section 20). Its
+work order was read against the requirements, the plan and the released
+repository before the ECO was written, and findings E1 to E5 changed it as
+the table below states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 20 6
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - serious
+     - A bound of the touched nets alone on ``nets_rerouted`` fails on the
+       first ECO, because the router also moves neighbouring wires and
+       clock trunks, and the frozen check counts every net whose shapes
+       differ.
+     - ``nets_rerouted`` is recorded with the bound that the first ECO run
+       gives, and the cause of the nets beyond the touched ones is written
+       down.
+     - Frozen figures of the ECO run record (run 13) and the goal on
+       ``nets_rerouted`` in the tcf_eco1 sign-off runs.
+     - @E1@
+   * - E2
+     - serious
+     - Timing repair after the ECO resizes an existing driver (the
+       ``fetch_ready`` buffer, a read-data flip-flop, a clock leaf), which
+       then moves, so that the frozen placement and clock-tree checks and
+       ``cells_moved`` 0 fail.
+     - Only new cells are placed. Every 1.0 cell, and every 1.0 net that the
+       patch leaves alone, is dont_touch during repair, which mends with new
+       buffers and the sizes of new cells. A threshold-voltage swap of an
+       existing cell is the one change allowed there, and is listed.
+     - Frozen check of tcf_eco1: placement and clock tree kept,
+       ``cells_moved`` and ``cells_resized`` 0.
+     - @E2@
+   * - E3
+     - serious
+     - The release gate of 1.1, that the 1.0 views rebuild to their recorded
+       checksums, can never pass for the GDS, whose checksum includes its
+       write time, and the fix of the timestamp gives a third checksum.
+     - The gate holds the views that repeat. The GDS is written without
+       timestamps, and the 1.0 release record gets the new checksum, its
+       commit and the comparison that shows the same layout.
+     - Manifest comparison in the 1.1 release record and the GDS comparison
+       in the 1.0 release record.
+     - @E3@
+   * - E4
+     - serious
+     - 1.1 Liberty committed as ``lib/tcf_eco1_*.lib`` matches the 1.0
+       configuration's rebuilt pattern ``lib/tcf_*.lib``, so the 1.0 run
+       finds six committed files for three built ones and fails.
+     - The 1.1 views are built and committed in folders of their own
+       (``build/eco1/handoff``, ``lib/1.1``).
+     - Whole runs of tcf and tcf_eco1 in ``make signoff``, the rebuilt check
+       passing in both.
+     - @E4@
+   * - E5
+     - moderate
+     - Filling with the flow's decap cells after the ECO's detailed route
+       breaks spacing to the new wires, and synthesis cannot run from an
+       OpenROAD script.
+     - Filler and decap go back before detailed routing. Synthesis of the
+       patched RTL is a make step of its own through the tool notes' make
+       include.
+     - DRC of tcf_eco1, and the ECO's make steps (``make eco``).
+     - @E5@

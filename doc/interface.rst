@@ -332,12 +332,15 @@ A record that arrives while the translator holds no credit is dropped, and sets
 ----------------
 
 Register addresses are byte addresses of 32-bit registers. Unlisted addresses
-read 0 and ignore writes. Counters wrap and are cleared by a core reset.
+read 0 and ignore writes. Counters wrap and are cleared by a core reset, and a
+register-port reset alone leaves them. The map below is that of revision 1.1.
+Revision 1.0 reads ``ID`` as 0x54430100 and has no ``CHAINED`` register, so
+that 0x020 reads 0 there.
 
 ======= ============= ====== ===========================================
 Address Name          Access Contents
 ======= ============= ====== ===========================================
-0x000   ``ID``        RO     0x54430100
+0x000   ``ID``        RO     0x54430101 (revision 1.1)
 0x004   ``CONTROL``   RW     bits 1:0 confidence threshold (reset 2),
                              bit 2 exit table enable (reset 1),
                              bit 3 shadow map enable (reset 1)
@@ -349,7 +352,16 @@ Address Name          Access Contents
 0x014   ``REDIRECTS`` RO     redirects
 0x018   ``MISSES``    RO     miss requests sent
 0x01C   ``SHADOW``    RO     redirects from the shadow map
+0x020   ``CHAINED``   RO     blocks transferred with ``fetch_source`` 0
+                             or 3 (revision 1.1)
 ======= ============= ====== ===========================================
+
+``CHAINED`` counts the blocks that the chain follower issued ahead of
+resolution: every block transferred on the fetch port (``fetch_valid`` and
+``fetch_ready`` high on a rising edge of ``clk``) whose ``fetch_source`` is 0
+(chain) or 3 (return stack). A counter read returns a value that includes
+every counted event before the rising edge of ``reg_clk`` that raised the
+request, and no event after the edge that raised ``reg_ack``.
 
 A write to ``CONTROL`` or ``REGION`` takes effect for blocks issued after its
 acknowledge. Bits of ``STATUS`` written with 1 are cleared, others kept.

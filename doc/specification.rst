@@ -932,11 +932,20 @@ Field                 Used by
 ``REGION``            fetch output, bits 43:32 of ``fetch_addr``
 ``STATUS``            fill unit (overrun, clear busy), lookup (parity,
                       started)
-counters              lookup (dropped, redirects, shadow), miss unit
+counters              lookup (dropped, redirects, shadow), miss unit, fetch
+                      port (chained, revision 1.1)
 ===================== ======================================================
 
 A write to ``CONTROL`` or ``REGION`` takes effect for blocks sent after its
-acknowledge. The counters are 32 bits and wrap. No register has a writable
+acknowledge. The counters are 32 bits and wrap.
+
+Revision 1.1 adds ``CHAINED`` at 0x020 and sets ``ID`` to 0x54430101 (section
+20). The transfer condition is taken at the ports (``fetch_valid``,
+``fetch_ready`` and ``fetch_source`` 0 or 3) and registered once before the
+count, because ``fetch_ready`` arrives 380 ps into the cycle. A read is
+served at least three ``clk`` edges after the request's edge on ``reg_clk``
+(two synchroniser stages and the serve), so the extra stage never hides a
+transfer made before the request. No register has a writable
 bit above bit 11, so only ``reg_wdata`` bits 11:0 cross into the core.
 
 The input bits below are not read by the design, for the reasons given.
@@ -1611,33 +1620,40 @@ The design review record names the run for each finding.
 
 Short scripts of the project cover what the sign-off command does not
 measure. Each has a self-test target that must fail on a bad input. The
-table below lists them with their latest result.
+table below lists them with the result of the signed-off layout, flow run
+12 (commit d9d4a3b, ``make signoff`` on a clean clone), whose release run at
+commit b86942e gave the same results. Revision 1.1 runs the same scripts on
+its own layout (section 20).
 
-================================ ====================== =====================
-Check                            Target                 Result
-================================ ====================== =====================
-cell-list audit of every netlist audit                  pass on the netlists
-and database
+================================ ====================== ==========================
+Check                            Target                 Result, run 12
+================================ ====================== ==========================
+cell-list audit of every netlist audit                  pass: synthesized
+and database                                            netlist, three layout
+                                                        netlists, five DEFs
 four-state simulation, no        xcheck                 pass on the RTL
 unknown control output after
 reset
-SLVT share of instances          slvt                   15.3% of 79,700 logic
-                                                        cells, flow run 6
-floorplan and scan check         floorplan-check        pass, flow run 5
-scan shift through every chain   scan-shift             pass, flow run 6
+SLVT share of instances          slvt                   16.78% of 90,257 logic
+                                                        cells
+floorplan and scan check         floorplan-check        pass, die 310.50 x
+                                                        155.25 um, aspect 2.0000
+scan shift through every chain   scan-shift             pass, 16 chains, 18,146
+                                                        flip-flops
+timing models against flat       timing-model-check     pass, 2,056 figures at
+timing                                                  SS and FF
 equivalence of the netlist       equiv                  pass, routed netlist
-================================ ====================== =====================
+================================ ====================== ==========================
 
-The scan shift simulation shifts 3,313 cycles through the 16 chains of the
-routed netlist and finds every one of its 16,294 registers in its listed
-place. The four-state simulation releases both resets with every flip-flop
-unknown
-and sends a restart in the first cycle of ``res_ready``, then a miss, a fill,
-a redirect, a chained block, a confirm and two register reads. The
-floorplan and scan check holds the placed design to utilisation, keep-outs,
-pin sides, macro orientation, channel widths, chains and routing layers. The
-utilisation and the clock skew at the port registers are taken from the
-sign-off command's own placement and clock checks.
+The scan shift simulation of run 12 shifts 3,682 cycles through the 16
+chains of the routed netlist and finds every one of its 18,146 flip-flops in
+its listed place. The four-state simulation releases both resets with every
+flip-flop unknown and sends a restart in the first cycle of ``res_ready``,
+then a miss, a fill, a redirect, a chained block, a confirm and two register
+reads. The floorplan and scan check holds the placed design to utilisation,
+keep-outs, pin sides, macro orientation, channel widths, chains and routing
+layers. The utilisation and the clock skew at the port registers are taken
+from the sign-off command's own placement and clock checks.
 
 17.3 Sign-off
 -------------
@@ -1672,9 +1688,18 @@ mutants on the RTL, bench of     21 of 30 caught (70%, 85% needed), 11 of 20
 07:14                           control mutants (55%, 70% needed)
 mutants on the RTL, bench of     27 of 30 caught (90%) and 18 of 20 control
 commit 998effd                  mutants (90%); both bars met
-mutants on the RTL of commit    29 of 30 caught (96.7%) and 19 of 20 control
-9483840, bench of commit        mutants (95%); both bars met, 419 s
-42653e6
+whole run on flow run 12,       SIGNOFF PASS, 30 checks passed (frozen,
+``make signoff`` on a clean     antenna, levels and record not applicable);
+clone of commit d9d4a3b         setup +40.7 ps (func, SS), +230.4 ps (shift),
+                                hold +9.7 ps (FF); mutants 29 of 30 (96.7%)
+                                and 19 of 20 control (95.0%); coverage 99.7%
+                                of lines and 98.9% of branches; IR drop VDD
+                                1.734%, VSS 1.419%; 124.0 mW; figures
+                                recorded in runs/signoff.csv
+release run of 1.0,             SIGNOFF PASS, 31 checks passed, the record
+``make signoff`` with           check among them (19 of 19 figures within
+``--release`` on the same       2%)
+clone at commit b86942e
 =============================== ===============================================
 
 The two mutants that the bench of commit 42653e6 leaves are listed below,
@@ -1891,3 +1916,75 @@ No. Decision
     whose last stage gates the handshake outputs.
 24  The fill unit notifies the shadow map in the last cycle of each operation.
 === ============================================================================
+
+20. Revision 1.1
+================
+
+20.1 Change
+-----------
+
+Revision 1.1 counts the blocks that the chain follower issues ahead of
+resolution, which no 1.0 counter shows. It adds the read-only counter
+``CHAINED`` at 0x020 and reads ``ID`` as 0x54430101. Ports, pins, outline,
+every other register and every behaviour at the ports are those of 1.0
+(interface specification, section 3.6).
+
+The counter takes the fetch port's transfer condition with ``fetch_source``
+0 or 3 into one register, ``u_regs.chained_transfer``, and adds it to the
+32-bit ``u_regs.chained_count`` in the next cycle (section 10). Both are
+cleared by the core reset. The read multiplexer in front of
+``u_regs.read_data`` gains the new address and the new ``ID`` value, so
+those 32 registers change their input logic. No other register changes.
+
+20.2 How the revision is built
+------------------------------
+
+Release 1.0 is frozen: its RTL, testbench and scripts are those of commit
+a09dbcb, and ``make route`` still rebuilds its database bit for bit.
+Revision 1.1 is made as a functional ECO on that routed database, in the
+steps below. Each step is a make target with a saved result.
+
+1. ``eco-sources``: the RTL, testbench and model are copied to
+   ``build/eco1/src`` and the patches of ``eco/`` applied to the copy.
+2. ``eco-synth``: the patched RTL is synthesized with the block's script,
+   settings and approved cell list.
+3. The fan-in cones of the new registers and of the 32 read-data registers
+   are taken from the patched netlist, with the registers, ports and macros
+   at which they stop named as in 1.0 (``scripts/eco_cones.py``). Synthesis
+   gives another structure to many unchanged cones as well. These are left
+   alone, and the equivalence proofs settle them.
+4. ``eco-route`` (``flow/eco.tcl``) reads the routed 1.0 database, builds the
+   cones in it with new cell and net names, joins them to the 1.0 nets behind
+   the named registers and port buffers, rewires the read-data registers and
+   removes the old cone's gates that drive nothing any more.
+5. The new cells are placed with every 1.0 cell locked. Filler and decap are
+   taken out first and put back before detailed routing, as in 1.0.
+6. Each new flip-flop takes the clock leaf and scan enable net of the
+   nearest 1.0 flip-flop on an ungated leaf of ``clk``, at most four new
+   flip-flops a leaf. No tree cell is added, sized or moved. The 33 new
+   flip-flops join scan chain 2 after the 1.0 flip-flop nearest to them, in
+   the order of a nearest-neighbour walk, so that the chain grows from 1,205
+   to 1,238 flip-flops, 2.7% above the others.
+7. Timing repair runs with every 1.0 cell and every untouched 1.0 net
+   dont_touch, so that it sizes only new cells and adds buffers on new or
+   touched nets. No threshold-voltage swap of a 1.0 cell was needed.
+8. Global and detailed routing run incrementally. The router rewires the
+   nets whose pins changed, and moves the neighbouring wires that it needs.
+
+Sign-off configuration ``tcf_eco1`` holds the revision to the block's
+limits. Its RTL, testbench and model are the patched copies, the
+synthesized netlist of step 2 is its reference for the equivalence check,
+and its frozen table starts from the routed 1.0 DEF and keeps ports, pins,
+pin order, outline, placement and clock tree. The table's exceptions, the
+33 flip-flops that join the tree and the 155 gates removed in step 4, are
+generated from the ECO's change record. Its own goals bound the frozen
+figures as derived in the run record of the first ECO run.
+
+20.3 Hand-off views
+-------------------
+
+``make eco-handoff`` writes the views of revision 1.1 to
+``build/eco1/handoff`` with the block's rules. Its Liberty models are
+committed under ``lib/1.1``, apart from the 1.0 models, and its LEF equals
+the 1.0 LEF, since ports, pins and outline are frozen. The pin table of the
+integration notes holds for both revisions.
