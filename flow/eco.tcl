@@ -115,7 +115,7 @@ proc resolve {kind args} {
     }
     pin {
       lassign $args inst_name pin
-      set inst [$block findInst $inst_name]
+      set inst [find_inst $inst_name]
       if {$inst eq "NULL"} {
         error "eco: $inst_name is not in the database"
       }
@@ -136,13 +136,27 @@ close $patch
 set new_registers {}
 set clock_refs {}
 set rewired {}
+# Instance names keep the escaped brackets of names read from a netlist
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  global block
+  set inst [$block findInst [escaped $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
+  return $inst
+}
+
 proc apply_line {line} {
   global block db new_registers added_cells clock_refs rewired
   set words [lrange $line 1 end]
   switch [lindex $line 0] {
     register {
       lassign $words name master
-      set inst [odb::dbInst_create $block [$db findMaster [scan_master $master]] $name]
+      set inst [odb::dbInst_create $block [$db findMaster [scan_master $master]] [escaped $name]]
       lappend new_registers $inst
       lappend added_cells $inst
     }
@@ -151,7 +165,7 @@ proc apply_line {line} {
       lappend added_cells [odb::dbInst_create $block [$db findMaster $master] $name]
     }
     connect {
-      set inst [$block findInst [lindex $words 0]]
+      set inst [find_inst [lindex $words 0]]
       set net [resolve {*}[lrange $words 2 end]]
       set iterm [$inst findITerm [lindex $words 1]]
       if {$iterm eq "NULL" || $net eq "NULL"} {
@@ -161,10 +175,10 @@ proc apply_line {line} {
       touch $net
     }
     clock {
-      lappend clock_refs [$block findInst [lindex $words 0]] [lrange $words 1 end]
+      lappend clock_refs [find_inst [lindex $words 0]] [lrange $words 1 end]
     }
     rewire {
-      set inst [$block findInst [lindex $words 0]]
+      set inst [find_inst [lindex $words 0]]
       set iterm [$inst findITerm [lindex $words 1]]
       lappend rewired [$iterm getNet]
       $iterm disconnect
@@ -407,7 +421,7 @@ foreach index [array names members] {
   }
   set names $members($index)
   for {set position_index 0} {$position_index < [llength $names] - 1} {incr position_index} {
-    set inst [$block findInst [lindex $names $position_index]]
+    set inst [find_inst [lindex $names $position_index]]
     lassign [centre $inst] x y
     set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
     if {$after eq "" || $distance < $after_distance} {
@@ -417,8 +431,8 @@ foreach index [array names members] {
   }
 }
 lassign $after chain_index position_index
-set first [$block findInst [lindex $members($chain_index) $position_index]]
-set next  [$block findInst [lindex $members($chain_index) [expr {$position_index + 1}]]]
+set first [find_inst [lindex $members($chain_index) $position_index]]
+set next  [find_inst [lindex $members($chain_index) [expr {$position_index + 1}]]]
 
 set order {}
 set left $new_registers
