@@ -8,8 +8,9 @@ from a clean clone of commit d9d4a3b, and the release run was made by
 d9d4a3b are the sign-off record (runs/signoff.csv) and the target's verdict
 match. Neither change reaches the RTL, the constraints or the layout, so
 the release run found the layout and the hand-off views up to date and ran
-the own scripts and the whole sign-off run again. The tag ``v1.0`` is on
-the commit that adds this record.
+the own scripts and the whole sign-off run again. Release 1.0 is commit
+a09dbcb, which adds this record (a clone of the repository carries no tag,
+so the commit names the release).
 
 1. Runs
 =======
@@ -101,7 +102,35 @@ rules, which sign-off also uses for the slow and the fast corner. The LEF
 and the three Liberty files are committed under ``lef/`` and ``lib/``, and
 sign-off's rebuilt check found them equal to these.
 
-4. Open
+4. GDS without timestamps
+=========================
+
+The GDS writer stamped the file with its write time, so that its checksum
+changed with every build and could not be checked against the record
+above. From commit 075c6ed the GDS is written without timestamps, which
+changes only the header records of the file and no shape. The 1.0 GDS was
+rebuilt once with it, from the same routed database (sha256
+89fd410f...aa43, rebuilt by ``make route`` from commit a09dbcb):
+
+========================== =========== ==================================================================
+File                       Bytes       sha256
+========================== =========== ==================================================================
+gds/tcf.gds (commit        140,849,206 bb5fc0546c421269f46aad17b674d6e414e275f1e8932aae9944c96255a01bb5
+075c6ed on)
+========================== =========== ==================================================================
+
+The two writers' files were shown to hold the same layout in two ways. A
+GDS of the old writer, built from the same database in the same session
+(4e0e2fba...d782, the size of the recorded one), and the GDS of the new
+writer were compared with KLayout's ``strmcmp``, which found no difference
+in cells, shapes, texts or instances (exit 0). Read record by record, the
+two files hold the same 15,984,519 records, and only the 315 records that
+carry timestamps differ: the library header (BGNLIB) and the 314 cell
+headers (BGNSTR). Two builds with the new writer gave the same checksum.
+Every other view of ``make handoff`` built again from that database equals
+the table above byte for byte.
+
+5. Open
 =======
 
 Two mutants survive (26 and 99, specification, section 17.3), and the
