@@ -155,11 +155,12 @@ eco-picture:
 # =============================================================================
 # Equivalence of the 1.1 netlist with the patched RTL
 # =============================================================================
-# The hints are those of the 1.0 synthesis, whose netlist the ECO kept.
+# The hints come from the synthesis of the patched RTL, which names the
+# proof's reference registers as the ECO netlist's registers are named.
 .PHONY: eco-equiv
 
 eco-equiv:
-	EQUIV_NETLIST=$(ECO_PNR)/5_eco.v EQUIV_TEMPLATE=$(EQUIV_TEMPLATE) STAGES=$(SYNTH_DIR)/stages \
+	EQUIV_NETLIST=$(ECO_PNR)/5_eco.v EQUIV_TEMPLATE=$(EQUIV_TEMPLATE) STAGES=$(ECO_DIR)/synth/stages \
 	  RTL_FILES="$(ECO_RTL)" $(EQUIV_SCRIPT) $(ECO_DIR)/equiv
 
 # Nets whose wiring the ECO changed, by cause, for the run record

@@ -465,7 +465,7 @@ puts "eco: [llength $order] registers on chain $chain_index after [$first getNam
 
 set names {}
 foreach inst $order {
-  lappend names [$inst getName]
+  lappend names [string map {\\ ""} [$inst getName]]
 }
 set members($chain_index) [linsert $members($chain_index) [expr {$position_index + 1}] {*}$names]
 set handle [open $chains_out w]
