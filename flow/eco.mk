@@ -93,7 +93,7 @@ eco: eco-sources eco-synth eco-route
 # make with the ECO's folders. The checks, like the block's, rebuild nothing
 # and judge what has been built.
 ECO_CHAINS := $(ECO_PNR)/scan_chains_cts.txt
-ECO_MAKE    = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) PNR_DIR=$(ECO_PNR) STAMPS=$(ECO_DIR)/stamps \
+ECO_MAKE    = $(MAKE) --no-print-directory ECO_VIEWS_ONLY=1 BUILD=$(ECO_DIR) PNR_DIR=$(ECO_PNR) STAMPS=$(ECO_DIR)/stamps \
               CELLLIST_DIR=$(CELLLIST_DIR) \
               RTL_FILES="$(ECO_RTL)" HANDOFF_DB=$(ECO_DB) HANDOFF_DEF=$(ECO_FINAL) HANDOFF_GDS=$(ECO_GDS) \
               HANDOFF_CHAINS=$(ECO_CHAINS) SCAN_NETLIST=$(ECO_PNR)/5_eco.v SCAN_CHAINS=$(ECO_CHAINS) \
@@ -105,6 +105,11 @@ ECO_CHECKS := eco-audit eco-scan-shift eco-xcheck eco-slvt eco-floorplan-check e
 
 eco-handoff: eco-route
 	$(ECO_MAKE) handoff
+
+# make handoff gives the views of both revisions, each in its own folder
+ifndef ECO_VIEWS_ONLY
+handoff: eco-handoff
+endif
 
 eco-audit:
 	$(ECO_MAKE) audit
