@@ -272,9 +272,12 @@ signoff:
 	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(ECO_SIGNOFF_OUT))
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
+	  start=$$SECONDS; \
 	  echo "signoff: make $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "signoff: make $$step took $$((SECONDS - start)) s"; \
 	done; \
+	start=$$SECONDS; \
 	if [ -n "$(SIGNOFF_SERIAL)" ]; then \
 	  $(call signoff_run,signoff/tcf.toml,$(SIGNOFF_FLAGS),$(SIGNOFF_OUT)); \
 	  $(call signoff_run,signoff/tcf_eco1.toml,$(ECO_SIGNOFF_FLAGS),$(ECO_SIGNOFF_OUT)); \
@@ -283,6 +286,7 @@ signoff:
 	  $(call signoff_run,signoff/tcf_eco1.toml,$(ECO_SIGNOFF_FLAGS),$(ECO_SIGNOFF_OUT)); \
 	  wait; \
 	fi; \
+	echo "signoff: the sign-off runs took $$((SECONDS - start)) s"; \
 	tail -3 $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
 	eco_verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(ECO_SIGNOFF_OUT).log | tail -1); \

@@ -472,7 +472,7 @@ the table below states.
        down.
      - Frozen figures of the ECO run record (run 13) and the goal on
        ``nets_rerouted`` in the tcf_eco1 sign-off runs.
-     - @E1@
+     - closed: first ECO run (13a) 955 nets, final run (13c) 946, of which 126 moved by the router with unchanged pins, all within 10.9 um of a new cell and none a clock net; goal ``nets_rerouted`` at most 946 passes
    * - E2
      - serious
      - Timing repair after the ECO resizes an existing driver (the
@@ -485,7 +485,7 @@ the table below states.
        existing cell is the one change allowed there, and is listed.
      - Frozen check of tcf_eco1: placement and clock tree kept,
        ``cells_moved`` and ``cells_resized`` 0.
-     - @E2@
+     - closed: frozen check of tcf_eco1 passes placement and clock tree with the listed exceptions, ``cells_moved`` 0, ``cells_resized`` 0; no Vt swap was needed
    * - E3
      - serious
      - The release gate of 1.1, that the 1.0 views rebuild to their recorded
@@ -496,7 +496,7 @@ the table below states.
        commit and the comparison that shows the same layout.
      - Manifest comparison in the 1.1 release record and the GDS comparison
        in the 1.0 release record.
-     - @E3@
+     - closed: 1.0 GDS of commit 075c6ed equal in layout to the old writer's, checksum in the 1.0 release record
    * - E4
      - serious
      - 1.1 Liberty committed as ``lib/tcf_eco1_*.lib`` matches the 1.0
@@ -506,7 +506,7 @@ the table below states.
        (``build/eco1/handoff``, ``lib/1.1``).
      - Whole runs of tcf and tcf_eco1 in ``make signoff``, the rebuilt check
        passing in both.
-     - @E4@
+     - closed: rebuilt 4 of 4 in the tcf and in the tcf_eco1 run
    * - E5
      - moderate
      - Filling with the flow's decap cells after the ECO's detailed route
@@ -516,4 +516,4 @@ the table below states.
        patched RTL is a make step of its own through the tool notes' make
        include.
      - DRC of tcf_eco1, and the ECO's make steps (``make eco``).
-     - @E5@
+     - closed: drc of tcf_eco1 passes; ``make eco`` builds 1.1

@@ -351,8 +351,15 @@ router, except the SDC, which OpenSTA writes by ``flow/handoff_sdc.tcl``
 the others are built only. The figures of these notes come from the hand-off of run 12 unless
 they name another run. Two hand-offs of one database, on four threads and on
 two, gave files equal byte for byte, and two builds of run 11 from commit
-f0d73e0 gave equal netlists, SPEF, SDC, LEF and scan lists. The GDS carries
-the time it was written, so its checksum differs from build to build.
+f0d73e0 gave equal netlists, SPEF, SDC, LEF and scan lists. From commit
+075c6ed the GDS is written without timestamps and repeats as well.
+
+Revision 1.1 has the views of the same names and kinds in
+``build/eco1/handoff``, built by ``make handoff`` from the ECO's database
+(``build/eco1/pnr/5_eco.odb``). Its LEF equals the 1.0 LEF, and its pins,
+clocks, resets, budgets and floorplan are those of these notes. Its Liberty
+files are committed under ``lib/1.1``. A chip that takes 1.1 replaces the
+netlist, GDS, SPEF, SDC, Liberty and scan list, and keeps the LEF.
 
 ============ ================================ ============================================
 View         File in ``build/handoff``        Contents

@@ -64,14 +64,14 @@ $(ECO_PATCH): $(STAMPS)/ecocones.sha
 # =============================================================================
 # ECO on the routed 1.0 database
 # =============================================================================
-STAMP_FILES_eco = flow/eco.tcl flow/setup.tcl flow/report.tcl $(ECO_PATCH) $(PNR_ROUTE) \
+STAMP_FILES_eco = flow/eco.tcl flow/setup.tcl flow/report.tcl $(ECO_PATCH) $(ECO_BASE_DB) \
                   $(PNR_DIR)/scan_chains_cts.txt $(FUNC_SDC) $(DONT_USE)
 
-$(STAMPS)/eco.sha: $(ECO_PATCH) $(PNR_ROUTE)
+$(STAMPS)/eco.sha: $(ECO_PATCH) $(ECO_BASE_DB)
 
 $(ECO_DB): $(STAMPS)/eco.sha
 	mkdir -p $(ECO_PNR)
-	DB_IN=$(PNR_ROUTE) PNR_DIR=$(ECO_PNR) ECO_PATCH=$(ECO_PATCH) ECO_CHAINS_IN=$(PNR_DIR)/scan_chains_cts.txt \
+	DB_IN=$(ECO_BASE_DB) PNR_DIR=$(ECO_PNR) ECO_PATCH=$(ECO_PATCH) ECO_CHAINS_IN=$(PNR_DIR)/scan_chains_cts.txt \
 	  $(PNR) flow/eco.tcl > $(ECO_PNR)/5_eco.log 2>&1 \
 	  || { tail -20 $(ECO_PNR)/5_eco.log; exit 1; }
 

@@ -53,8 +53,25 @@ view = pya.LayoutView()
 view.load_layout(def_file, options, technology.name)
 view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.max_hier()
+
+# Only the signal layers above M1 are drawn, dimmed, so that the marks
+# stand out.
+shown = re.compile(r"\bM[2-7] drawing$")
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    properties.visible = bool(shown.search(properties.name or ""))
+    properties.transparent = True
+    view.set_layer_properties(layer, properties)
+    layer.next()
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+
+# Standard cells are too small to draw at this scale and would only cover
+# the wiring, so they are left out.
+view.set_config("drop-small-cells", "true")
+view.set_config("drop-small-cells-value", "10")
 view.zoom_fit()
 
 # A frame of 2 um round each cell's origin, wide enough to see at this scale

@@ -16,3 +16,20 @@ tcf,setup_slack_ns,0.040748
 tcf,synth_cells,73715
 tcf,timed_endpoints,77044
 tcf,wire_length_um,1.00713e+06
+tcf_eco1,bench_chained_blocks_per_cycle,1
+tcf_eco1,bench_demand_hit_latency_cycles,5
+tcf_eco1,bench_demand_lookups_per_cycle,1
+tcf_eco1,cell_area_um2,12741
+tcf_eco1,core_area_um2,46873.1
+tcf_eco1,die_area_um2,48205.1
+tcf_eco1,die_aspect_ratio,2
+tcf_eco1,excepted_endpoints,352
+tcf_eco1,exceptions,14
+tcf_eco1,hold_slack_ns,0.009639
+tcf_eco1,max_delays_ns,5.952
+tcf_eco1,period_ns,0.952
+tcf_eco1,power_mw,124.109
+tcf_eco1,setup_slack_ns,0.040752
+tcf_eco1,synth_cells,73933
+tcf_eco1,timed_endpoints,77176
+tcf_eco1,wire_length_um,1.01227e+06

@@ -215,17 +215,21 @@ load_ff = 10
 # -----------------------------------------------------------------------------
 # Faults that the project's own checks must catch
 # -----------------------------------------------------------------------------
+# A copy of a build folder over 3 GB leaves out large built files unless a
+# fault names them, so each names the netlists that its check reads.
 [[fault]]
 name    = "removed_cell_in_netlist"
 build   = "python3 tests/faults/plant_removed_cell.py build/pnr/4_route.v"
 command = "make audit"
 says    = "is a removed cell SDFHx1_ASAP7_75t_SL"
+needs   = ["build/pnr/4_route.v"]
 
 [[fault]]
 name    = "scan_link_bypassed"
 build   = "python3 tests/faults/cut_scan_link.py build/pnr"
 command = "make scan-shift"
 says    = "scan-shift: chain 5 position 600:"
+needs   = ["build/pnr/4_route.v", "build/pnr/2_place.v"]
 
 [[fault]]
 name    = "reg_ack_without_reset"
