@@ -471,8 +471,11 @@ the table below states.
        gives, and the cause of the nets beyond the touched ones is written
        down.
      - Frozen figures of the ECO run record (run 13) and the goal on
-       ``nets_rerouted`` in the tcf_eco1 sign-off runs.
-     - closed: first ECO run (13a) 955 nets, final run (13c) 946, of which 126 moved by the router with unchanged pins, all within 10.9 um of a new cell and none a clock net; goal ``nets_rerouted`` at most 946 passes
+       ``nets_rerouted`` in the tcf_eco1 sign-off runs. First ECO run
+       (13a) 955 nets, final run (13c) 946, of which 126 moved by the
+       router with unchanged pins, all within 10.9 um of a new cell and
+       none a clock net; goal ``nets_rerouted`` at most 946 passes.
+     - closed
    * - E2
      - serious
      - Timing repair after the ECO resizes an existing driver (the
@@ -484,8 +487,9 @@ the table below states.
        buffers and the sizes of new cells. A threshold-voltage swap of an
        existing cell is the one change allowed there, and is listed.
      - Frozen check of tcf_eco1: placement and clock tree kept,
-       ``cells_moved`` and ``cells_resized`` 0.
-     - closed: frozen check of tcf_eco1 passes placement and clock tree with the listed exceptions, ``cells_moved`` 0, ``cells_resized`` 0; no Vt swap was needed
+       ``cells_moved`` and ``cells_resized`` 0. It passes with the listed
+       exceptions, and no threshold-voltage swap was needed.
+     - closed
    * - E3
      - serious
      - The release gate of 1.1, that the 1.0 views rebuild to their recorded
@@ -494,9 +498,11 @@ the table below states.
      - The gate holds the views that repeat. The GDS is written without
        timestamps, and the 1.0 release record gets the new checksum, its
        commit and the comparison that shows the same layout.
-     - Manifest comparison in the 1.1 release record and the GDS comparison
-       in the 1.0 release record.
-     - closed: 1.0 GDS of commit 075c6ed equal in layout to the old writer's, checksum in the 1.0 release record
+     - Manifest comparison in the 1.1 release record and the GDS
+       comparison in the 1.0 release record. 1.0 GDS of commit 075c6ed
+       equal in layout to the old writer's, checksum in the 1.0 release
+       record.
+     - closed
    * - E4
      - serious
      - 1.1 Liberty committed as ``lib/tcf_eco1_*.lib`` matches the 1.0
@@ -504,16 +510,18 @@ the table below states.
        finds six committed files for three built ones and fails.
      - The 1.1 views are built and committed in folders of their own
        (``build/eco1/handoff``, ``lib/1.1``).
-     - Whole runs of tcf and tcf_eco1 in ``make signoff``, the rebuilt check
-       passing in both.
-     - closed: rebuilt 4 of 4 in the tcf and in the tcf_eco1 run
+     - Whole runs of tcf and tcf_eco1 in ``make signoff``, the rebuilt
+       check passing in both. Rebuilt 4 of 4 in the tcf and in the
+       tcf_eco1 run.
+     - closed
    * - E5
      - moderate
      - Filling with the flow's decap cells after the ECO's detailed route
        breaks spacing to the new wires, and synthesis cannot run from an
        OpenROAD script.
      - Filler and decap go back before detailed routing. Synthesis of the
-       patched RTL is a make step of its own through the tool notes' make
+       patched RTL is a make step of its own, through the synthesis make
        include.
-     - DRC of tcf_eco1, and the ECO's make steps (``make eco``).
-     - closed: drc of tcf_eco1 passes; ``make eco`` builds 1.1
+     - DRC of tcf_eco1, and the ECO's make steps (``make eco``). DRC of
+       tcf_eco1 passes; ``make eco`` builds 1.1.
+     - closed
