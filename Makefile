@@ -287,7 +287,7 @@ signoff:
 	  wait; \
 	fi; \
 	echo "signoff: the sign-off runs took $$((SECONDS - start)) s"; \
-	tail -3 $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; \
+	tail -n 3 $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
 	eco_verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(ECO_SIGNOFF_OUT).log | tail -1); \
 	echo "signoff: own steps failed:$${failed:- none}"; \

@@ -359,9 +359,9 @@ Address Name          Access Contents
 ``CHAINED`` counts the blocks that the chain follower issued ahead of
 resolution: every block transferred on the fetch port (``fetch_valid`` and
 ``fetch_ready`` high on a rising edge of ``clk``) whose ``fetch_source`` is 0
-(chain) or 3 (return stack). A counter read returns a value that includes
-every counted event before the rising edge of ``reg_clk`` that raised the
-request, and no event after the edge that raised ``reg_ack``.
+(chain) or 3 (return stack). A read of ``CHAINED`` includes every such
+transfer before the rising edge of ``reg_clk`` that raised the request, and
+none after the edge that raised ``reg_ack``.
 
 A write to ``CONTROL`` or ``REGION`` takes effect for blocks issued after its
 acknowledge. Bits of ``STATUS`` written with 1 are cleared, others kept.

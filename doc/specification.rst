@@ -1700,6 +1700,17 @@ release run of 1.0,             SIGNOFF PASS, 31 checks passed, the record
 ``make signoff`` with           check among them (19 of 19 figures within
 ``--release`` on the same       2%)
 clone at commit b86942e
+whole run of tcf_eco1           SIGNOFF PASS, 31 checks passed (antenna,
+(revision 1.1) on run 13c,      levels and record not applicable), frozen
+``--record``, commit bcb2cc9    among them; setup +40.8 ps (func, SS),
+                                +171.5 ps (shift), hold +9.6 ps (FF);
+                                mutants 29 of 30 and 19 of 20; coverage
+                                99.7% of lines and 98.9% of branches; IR
+                                drop VDD 1.734%, VSS 1.419%; 124.1 mW
+release run of 1.1,             tcf: SIGNOFF PASS, 31 checks passed;
+``make signoff`` on a clean     tcf_eco1 with ``--release``: SIGNOFF PASS,
+clone of commit 39952ad         32 checks passed, the record check among
+                                them; own scripts passed on both
 =============================== ===============================================
 
 The two mutants that the bench of commit 42653e6 leaves are listed below,
@@ -1988,3 +1999,37 @@ figures as derived in the run record of the first ECO run.
 committed under ``lib/1.1``, apart from the 1.0 models, and its LEF equals
 the 1.0 LEF, since ports, pins and outline are frozen. The pin table of the
 integration notes holds for both revisions.
+
+20.4 Figures
+------------
+
+The figures of revision 1.1 below come from run 13c (runs record of run 13)
+and the whole sign-off run of configuration tcf_eco1 on it, beside those of
+1.0 from run 12.
+
+================================== ===================== =====================
+Figure                             1.0, run 12           1.1, run 13c
+================================== ===================== =====================
+synthesized cells (sign-off)       73,715                73,933
+registers                          18,146                18,179
+placed cells (sign-off)            90,257                90,489
+standard-cell area                 12,712.9 um2          12,741.0 um2
+utilisation, routed                66.25%                66.31%
+SLVT share                         16.78%                16.77%
+setup, func, SS                    +40.7 ps              +40.8 ps
+setup, shift, SS                   +230.4 ps             +171.5 ps
+hold, FF                           +9.7 ps               +9.6 ps
+power, workload run, SS            124.0 mW              124.1 mW
+IR drop, VDD and VSS               1.734%, 1.419%        1.734%, 1.419%
+clock-pin slew, TT                 34.3 ps               34.8 ps
+scan shift                         16 chains, 3,682      16 chains, 3,778
+                                   cycles                cycles
+longest chain                      1,206                 1,238 (chain 2)
+cells added, removed, resized,     (none)                387, 155, 0, 0
+moved
+nets rerouted                      (none)                946
+================================== ===================== =====================
+
+The setup figure of mode shift is a path from the register port's address
+register into the read-data registers, which the ECO rebuilt (runs record of
+run 13, section 3).

@@ -12,7 +12,11 @@ fast corner, unless the row says otherwise.
    :file: runs.csv
    :header-rows: 1
 
-``signoff.csv`` is written by the sign-off command's ``--record`` from the
-whole run of run 12, and the record check holds later runs within 2% of it.
-The pictures are ``layout.png`` (placed) and ``layout_routed.png`` (routed),
-made by ``make picture`` and ``make picture-routed``, of run 12.
+``signoff.csv`` is written by the sign-off command's ``--record``: the rows
+of ``tcf`` from the whole run of run 12, those of ``tcf_eco1`` (revision 1.1)
+from the whole run of run 13c. The record check holds later runs of each
+configuration within 2% of its rows. The pictures are ``layout.png``
+(placed) and ``layout_routed.png`` (routed), made by ``make picture`` and
+``make picture-routed``, of run 12, and ``layout_eco.png``, the routed
+layout of run 13c with the ECO's cells framed, made by ``make eco-picture``
+(``flow/picture_marked.py``).

@@ -11,3 +11,7 @@ run,date UTC,RTL,shadow entries,stage reached,setup WNS ps,setup TNS ps,hold WNS
 11,2026-12-20 11:52,9483840 (N1/R3/B2 RTL) on the flow of run 10,80,GDS + sign-off subsets,+37.8,0,+10.2,0,0,12747.4,93505,66.15,15.82,run11_rtl_fixes.rst
 12,2026-12-20 13:17,d9d4a3b (clean clone; RTL 9483840; no output-to-output arc cells),80,GDS + make signoff: SIGNOFF PASS,+40.7 (sign-off),0,+9.7 (sign-off),0,0,12712.9,90257,66.25,16.78,run12_signoff.rst
 12r,2026-12-20 14:47,b86942e (same clone and layout as run 12),80,make signoff --release: SIGNOFF PASS,+40.7 (sign-off),0,+9.7 (sign-off),0,0,12712.9,90257,66.25,16.78,release_1.0.rst
+13a,2026-12-20 18:49,1.0 RTL with eco/rtl.patch; first ECO on the routed database of run 12,80,ECO to GDS + frozen check,+47.1 (ECO stage),0,+10.1 (ECO stage),0,0,n/a,n/a,66.31,n/a,run13_eco.rst
+13b,2026-12-20 19:14,as 13a; timing reports of the patched registers,80,ECO to GDS + own checks + hand-off (scan view failed),+47.6 (ECO stage),0,+10.1 (ECO stage),0,0,n/a,n/a,66.31,16.77,run13_eco.rst
+13c,2026-12-20 19:37,b5b8edb (new flip-flops named with escaped brackets); sign-off at bcb2cc9,80,ECO to GDS + hand-off + own checks + whole sign-off of tcf_eco1: SIGNOFF PASS,+40.8 (sign-off),0,+9.6 (sign-off),0,0,12741.0,90489,66.31,16.77,run13_eco.rst
+13r,2026-12-20 22:37,39952ad (clean clone; layout of run 13c),80,make signoff: tcf SIGNOFF PASS and tcf_eco1 --release SIGNOFF PASS,+40.8 (sign-off),0,+9.6 (sign-off),0,0,12741.0,90489,66.31,16.77,release_1.1.rst
