@@ -15,77 +15,116 @@ in [doc/integration.rst](doc/integration.rst) and the review record in
 
 <img src="runs/layout_routed.png" alt="Routed layout, run 12" width="640">
 
-Run 12 after routing: the macro band along the bottom edge (bank 0's
-directories and data, the exit table, bank 1's data and directories), the
-logic above it, resolution and fetch pins on the top edge, translator pins on
-the left and the register port at the bottom left. The placed layout is in
-[runs/layout.png](runs/layout.png).
+Run 12 after routing, the layout of release 1.0: the macro band along the
+bottom edge (bank 0's directories and data, the exit table, bank 1's data and
+directories), the logic above it, resolution and fetch pins on the top edge,
+translator pins on the left and the register port at the bottom left. The
+placed layout is in [runs/layout.png](runs/layout.png), and the routed
+layout of revision 1.1 with its ECO's cells marked in
+[runs/layout_eco.png](runs/layout_eco.png).
+
+## Revisions
+
+Two revisions exist. Each is named by the commit that released it; a clone
+carries no tags.
+
+| revision | what it is | layout | commit | status |
+|---|---|---|---|---|
+| 1.0 | the block as specified; `ID` reads 0x54430100 | run 12, `make route` | a09dbcb | signed off and released ([runs/release_1.0.rst](runs/release_1.0.rst)) |
+| 1.1 | 1.0 with the counter `CHAINED` at 0x020 (blocks transferred with `fetch_source` 0 or 3) and `ID` 0x54430101, made as a functional ECO on the routed 1.0 database | run 13c, `make eco` | fb2e9ee | signed off and released ([runs/release_1.1.rst](runs/release_1.1.rst)) |
+
+Revision 1.1 changes nothing else: ports, pins, outline, the LEF abstract,
+every other register and every behaviour at the ports are those of 1.0. Its
+RTL, testbench and model changes are patches in [eco/](eco/) that `make`
+applies to a copy under `build/eco1/src`, so that the released files stay as
+they were and `make route` and `make signoff` still rebuild release 1.0. The
+ECO ([flow/eco.tcl](flow/eco.tcl)) adds 358 cells from the patch and 29
+repair buffers, removes 155 dead gates, and moves or resizes no cell of 1.0
+(specification, section 20; run record
+[runs/run13_eco.rst](runs/run13_eco.rst)).
+
 
 ## Targets and results
 
-Figures come from run 12, the design of commit d9d4a3b (RTL of commit
-9483840) built from a clean clone by `make signoff`, and its whole sign-off
-run, recorded in [runs/run12_signoff.rst](runs/run12_signoff.rst), unless the
-row names another source. Timing and power figures that involve the macros
+The 1.0 figures come from run 12, the design of commit d9d4a3b (RTL of
+commit 9483840) built from a clean clone by `make signoff`, and its whole
+sign-off run ([runs/run12_signoff.rst](runs/run12_signoff.rst)). The 1.1
+figures come from run 13c, the ECO on that database, and the release run of
+configuration tcf_eco1 on a clean clone of commit 39952ad
+([runs/run13_eco.rst](runs/run13_eco.rst),
+[runs/release_1.1.rst](runs/release_1.1.rst)), whose figures equal those of
+the recording run. A row names another
+source where it has one. Timing and power figures that involve the macros
 rest on their typical-only views and on estimates, and are estimates there.
 
-| target | specification | measured | source |
+| target | specification | 1.0 (run 12) | 1.1 (run 13c) |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 952 ps, slack >= 0 | +40.7 ps (func), +230.4 ps (shift) | run 12 sign-off |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +9.7 ps (both modes) | run 12 sign-off |
-| register port | 5.0 ns, 2.5 ns budget | met in both modes (slack, clocks, constrained pass) | run 12 sign-off |
-| demand lookups per cycle | >= 0.995 | 1.000 | run 12 sign-off, workload run |
-| chained blocks per cycle | >= 0.995 | 1.000 (workload); 1.000 net of same-bank lookups (calls) | run 12 sign-off, bench |
-| demand hit to fetch address | <= 6 cycles | 5 | run 12 sign-off, workload run |
-| shadow search with payload | one cycle | one cycle (RTL), met at SS | run 12 sign-off |
-| instances | about 82,000 (estimate) | 73,715 synthesized at 80 shadow entries | run 12 synthesis |
-| outline | 2:1, 66% at RTL freeze | core 306.18 x 153.09 um, die 310.50 x 155.25 um (48,205.1 um2, 2.000:1), 66.25% routed | run 12 sign-off |
-| SLVT share | <= 32% of instances | 16.78% | run 12, `make slvt` |
-| signal layers | M1 to M7, M8 and M9 for power | nothing above M7 | run 12 sign-off |
-| static IR drop | <= 3% per rail | VDD 1.73%, VSS 1.42% | run 12 sign-off |
-| power at SS, workload run | (none) | 124.0 mW: macros 108.3, clock 3.1, leakage 4.0 | run 12 sign-off |
-| clock | (none) | insertion at SS 331 to 405 ps (macros 371 to 405 ps), port-register skew 19.6 ps, clock-pin slew 34.3 ps | run 12 |
-| wire length | (none) | 1,007,134 um | run 12 sign-off |
-| removed cells | none in any netlist or database | none | run 12, `make audit` |
-| DRC | no class beyond a stock block's | none | run 12 sign-off |
-| LVS | clean | passes | run 12 sign-off |
-| mutants | 85% and 70% | 96.7% and 95.0% | run 12 sign-off |
-| coverage | 90% lines and branches | 99.7% lines, 98.9% branches | run 12 sign-off |
-| timing model | (hand-off) | 2,056 figures at SS and FF within tolerance | run 12, `make timing-model-check` |
+| core clock, setup at SS with 5% OCV | 952 ps, slack >= 0 | +40.7 ps (func), +230.4 ps (shift) | +40.8 ps (func), +171.5 ps (shift) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +9.7 ps (both modes) | +9.6 ps (both modes) |
+| register port | 5.0 ns, 2.5 ns budget | met in both modes | met in both modes |
+| demand lookups per cycle | >= 0.995 | 1.000 | 1.000 |
+| chained blocks per cycle | >= 0.995 | 1.000 (workload); 1.000 net of same-bank lookups (calls) | 1.000 (workload) |
+| demand hit to fetch address | <= 6 cycles | 5 | 5 |
+| shadow search with payload | one cycle | one cycle (RTL), met at SS | unchanged |
+| instances | about 82,000 (estimate) | 73,715 synthesized at 80 shadow entries | 73,933 synthesized (the patched RTL); 90,489 placed |
+| outline | 2:1, 66% at RTL freeze | core 306.18 x 153.09 um, die 310.50 x 155.25 um (48,205.1 um2, 2.000:1), 66.25% routed | the same outline, 66.31% routed |
+| SLVT share | <= 32% of instances | 16.78% (`make slvt`) | 16.77% (`make eco-slvt`) |
+| signal layers | M1 to M7, M8 and M9 for power | nothing above M7 | nothing above M7 |
+| static IR drop | <= 3% per rail | VDD 1.73%, VSS 1.42% | VDD 1.73%, VSS 1.42% |
+| power at SS, workload run | (none) | 124.0 mW: macros 108.3, clock 3.1, leakage 4.0 | 124.1 mW: macros 108.3, clock 3.1, leakage 4.0 |
+| clock | (none) | port-register skew 19.6 ps, clock-pin slew 34.3 ps | port-register skew 19.5 ps, clock-pin slew 34.8 ps |
+| wire length | (none) | 1,007,134 um | 1,012,265 um |
+| removed cells | none in any netlist or database | none (`make audit`) | none (`make eco-audit`) |
+| DRC | no class beyond a stock block's | none | none |
+| LVS | clean | passes | passes |
+| mutants | 85% and 70% | 96.7% and 95.0% | 96.7% and 95.0% |
+| coverage | 90% lines and branches | 99.7% lines, 98.9% branches | 99.7% lines, 98.9% branches |
+| timing model | (hand-off) | 2,056 figures at SS and FF within tolerance | 2,056 figures at SS and FF within tolerance |
+| frozen 1.0 layout (1.1 only) | ports, pins, pin order, outline, placement, clock tree kept | (none) | kept; 387 cells added, 155 removed, 0 resized, 0 moved, 946 nets rerouted |
 
 ## Status
 
-The design is **signed off** and released as 1.0 (tag `v1.0`). `make signoff`
-on a clean clone of commit d9d4a3b (run 12) gave **SIGNOFF PASS** (30 checks
-passed; frozen, antenna, levels and record not applicable) with every own
-script passing: the cell-list audit, the scan shift simulation, the
-four-state reset check, the SLVT share, the floorplan and scan check and the
-timing-model check. That run also wrote runs/signoff.csv. The target itself
-exited with an error on that passing run, because it compared the whole
-verdict line; the comparison was fixed in commit b86942e. The release run,
-`make signoff` with `--release` on the same clone at b86942e, gave SIGNOFF
-PASS with 31 checks passed, the record check among them, and `make` exited
-0 after 3,399 s ([runs/release_1.0.rst](runs/release_1.0.rst)).
-`signoff/pending` is empty.
+Release 1.0 (commit a09dbcb) is **signed off**: `make signoff` on a clean
+clone of commit d9d4a3b (run 12) gave SIGNOFF PASS with every own script
+passing, and the release run at b86942e gave SIGNOFF PASS with 31 checks
+passed ([runs/release_1.0.rst](runs/release_1.0.rst)). Its database still
+rebuilds bit for bit from the released files, and every hand-off view but
+the GDS equals its release record. The GDS is now written without
+timestamps (commit 075c6ed), and the 1.0 release record holds its new
+checksum and the comparison that shows the same layout.
+
+Release 1.1 (commit fb2e9ee) is **signed off**. `make signoff` on a clean
+clone of commit 39952ad rebuilt 1.0 and the ECO from an empty build folder,
+passed every own script on both layouts, and gave SIGNOFF PASS for
+configuration tcf (31 checks passed) and, with `--release`, for tcf_eco1
+(32 checks passed, frozen and record among them), and `make` exited 0
+([runs/release_1.1.rst](runs/release_1.1.rst)). The figures of tcf_eco1 were
+recorded in runs/signoff.csv from the run before it. `signoff/pending` is
+empty.
 
 Closed: the RTL at full size with its testbench, reference model and Murphi
-models; review findings N1 (a restart now overrides every older redirect),
-R3 (calls run) and B2 (miss run at eight programs); the 2:1 die; the two DRC
-rules of run 9, which came from the power grid's stacked M6-to-M8 vias (run
-10); the flow from synthesis to GDS with scan; timing in both modes at every
-corner; power, IR drop, DRC and LVS; equivalence; the hand-off views with
-their checks; and sign-off's faults check on four planted faults.
+models; every review finding (R1 to R15, S1 to S6, M1, B1 to B3, N1, E1 to
+E5); the 2:1 die; the flow from synthesis to GDS with scan; timing in both
+modes at every corner; power, IR drop, DRC and LVS; equivalence; the
+hand-off views with their checks; revision 1.1 as an ECO with its frozen
+layout, own checks and equivalence proof. The pin table of the integration
+notes had been written from run 11's layout; it was written again from the
+released layout of run 12, which 1.1 keeps.
 
-RTL freeze was declared at commit 35000c3. The RTL has changed since only
-for findings N1, R3 and B2, as the commits state. The outline was frozen
-from run 8; the die's margins were set to 2:1 in run 10.
+RTL freeze was declared at commit 35000c3. The 1.0 RTL has changed since
+only for findings N1, R3 and B2. The 1.1 RTL is the 1.0 RTL and the patch
+[eco/rtl.patch](eco/rtl.patch).
 
 Open or not run:
 
-- Two mutants survive (26, 99; specification, section 17.3), and the
-  bench's known weaknesses are listed in section 17.4.
+- Two mutants survive in both revisions (26, 99; specification, section
+  17.3), and the bench's known weaknesses are listed in section 17.4. The
+  1.1 checks of `CHAINED` accept a read anywhere between the count at the
+  request and the count at the acknowledge, a window of up to about 26
+  transfers, so a count off by a few would pass, and no run reaches the
+  counter's wrap.
 - The DRC deck ran on 103 of the die's 512 windows, as sign-off draws them;
-  a second draw (`--seed 2`) on the same layout passed too.
+  a second draw (`--seed 2`) passed on each revision's layout.
 - The macros have typical-only timing views and estimated power.
 
 ## Building and testing
@@ -101,8 +140,13 @@ step that each one runs. The test command is `make test`.
 | `make test` | `signoff` lock, design, bench, mutants and coverage, and the self-tests of the cell audit and the floorplan check |
 | `make synth` | synthesis of the RTL with the approved cell list |
 | `make route` | floorplan, placement, scan, clock tree, routing and GDS |
-| `make handoff` | the hand-off views below, from the routed database |
-| `make signoff` | `make route` and `make handoff`, the own scripts, then the whole `signoff` run in both modes at every corner; passes only on SIGNOFF PASS with every own script passing |
+| `make handoff` | the hand-off views below, of 1.0 and of 1.1, each from its routed database |
+| `make signoff` | `make route`, `make eco` and the hand-off views of both revisions, the own scripts on each, then the whole `signoff` run of each configuration (`signoff/tcf.toml`, `signoff/tcf_eco1.toml`) side by side; passes only on SIGNOFF PASS for both with every own script passing |
+| `make eco` | revision 1.1: the patched sources, their synthesis, and the ECO on the routed 1.0 database to GDS |
+| `make eco-test` | `signoff` lock, design and bench of revision 1.1 |
+| `make eco-own-checks` | the own scripts on the 1.1 layout: audit, scan shift, four-state reset check, SLVT share, floorplan and scan check, pin table, timing models |
+| `make eco-equiv` | equivalence of the 1.1 netlist with the patched RTL |
+| `make eco-nets` | the nets whose wiring the ECO changed, by cause |
 | `make early` | `signoff --early` on the placed DEF |
 | `make floorplan-check` | the placed design against the die, floorplan and scan targets |
 | `make own-checks` | scan shift simulation, four-state reset simulation, SLVT share |
@@ -113,15 +157,18 @@ step that each one runs. The test command is `make test`.
 
 CI (`.ci/run`) runs the test command, the flow through GDS, `make early`, the
 floorplan check, the own checks and their self-tests, the audit and the
-equivalence proof, from a clean clone. `build/` holds every result and is
+equivalence proof, then `make eco`, the 1.1 bench (`make eco-test`), the own
+checks on the 1.1 layout and its equivalence proof, from a clean clone. `build/` holds every result and is
 never committed. Run records are in [runs/](runs/).
 
 ## Hand-off
 
-`make handoff` writes the views below to `build/handoff/`, with their sizes
-and checksums in `build/handoff/manifest.txt`. The abstract and the timing
-models are committed as well, and sign-off's rebuilt check holds them equal
-to the ones built from the signed-off layout.
+`make handoff` writes the views of 1.0 below to `build/handoff/`, and those
+of 1.1 with the same names to `build/eco1/handoff/`, each with their sizes
+and checksums in `manifest.txt`. The abstract and the timing models are
+committed as well, and sign-off's rebuilt check holds them equal to the ones
+built from each layout. The 1.1 abstract is the 1.0 one, since ports, pins
+and outline are frozen, and its timing models are in [lib/1.1/](lib/1.1/).
 
 | view | file | committed |
 |---|---|---|
@@ -130,7 +177,7 @@ to the ones built from the signed-off layout.
 | SPEF, SS, TT and FF | `build/handoff/spef/tcf_{SS,TT,FF}.spef` | no |
 | SDC, func and shift | `build/handoff/sdc/tcf_{func,shift}.sdc` | no |
 | LEF abstract | [lef/tcf.lef](lef/tcf.lef) | yes |
-| Liberty, SS, TT and FF, functional mode | [lib/](lib/) `tcf_{SS,TT,FF}.lib` | yes |
+| Liberty, SS, TT and FF, functional mode | [lib/](lib/) `tcf_{SS,TT,FF}.lib`, and [lib/1.1/](lib/1.1/) for 1.1 | yes |
 | scan chains | `build/handoff/scan/tcf_scan.txt` | no |
 | cell-list audit | `build/handoff/audit/audit.txt` | no |
 | pin table | [doc/tcf_pins.rst](doc/tcf_pins.rst) | yes |
