@@ -1789,7 +1789,8 @@ views are typical-only, so every timing figure is an estimate. Flow runs 1
 to 7 were taken at 64 shadow entries. Flow run 8 is the first full pass of
 the frozen RTL at 80 entries, and flow run 9 the run on the frozen outline,
 each a run of the whole flow by ``make`` through routing, extraction at both
-corners and GDS.
+corners and GDS. The figures of the signed-off layouts, run 12 of release
+1.0 and run 13c of release 1.1, are given in sections 17.2, 17.3 and 20.4.
 
 ============================== ================ ==================================
 Figure                         Value            Run
@@ -1835,8 +1836,9 @@ demand hit latency             5 cycles         testbench run workload
 The frozen outline of section 14.1 comes from the routed area of flow run 8.
 In flow run 9, 5.1% of the die stood above the detailed router's full
 demand after global routing, worst at 121% at the channel mouth of bank 0's
-first data pairs. The whole sign-off run on flow run 9 has not been made
-yet, and the macro clock-pin slew stays above the 60 ps of finding R7.
+first data pairs. The macro clock-pin slew of flow run 9 stayed above the
+60 ps of finding R7. The whole sign-off run on flow run 9 followed (section
+17.3), and later runs brought both within their targets.
 
 Earlier layout runs showed the failures that the flow now avoids. A sign-off
 trial on an identical earlier pass of flow run 8 failed its electrical check
