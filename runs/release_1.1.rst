@@ -48,8 +48,8 @@ release true and no check left out. Its last lines:
    signoff: tcf_eco1 SIGNOFF PASS tcf_eco1: 32 passed; not applicable: antenna, levels
    make signoff exit 0
 
-Every figure of both runs equals that of the recording run of the same
-configuration. The record check held both within 2% of runs/signoff.csv (19
+Every figure of both configurations in the release run equals that of its
+run in the working folder. The record check held both within 2% of runs/signoff.csv (19
 of 19 each). In the run beside the recording run, the faults check of tcf
 could not run two of its four faults: with the ECO's build the build folder
 had passed 3 GB, so the copies that the check makes lacked the routed
