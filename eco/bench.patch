@@ -1,15 +1,46 @@
 diff -ruN a/tb/tcf_tb.sv b/tb/tcf_tb.sv
 --- a/tb/tcf_tb.sv
 +++ b/tb/tcf_tb.sv
-@@ -279,6 +279,7 @@
+@@ -89,6 +89,29 @@
+ 
+   tcf dut (.*);
+ 
++`ifdef TCF_CHAINED_WRAP
++  // ===========================================================================
++  // Wrap run of CHAINED (built with TCF_CHAINED_WRAP, never in the bench runs
++  // on netlists): once the first core reset is over and before any chained
++  // transfer, the counter is loaded 16 below its top through the hierarchy,
++  // and the model counts on from the same value
++  // ===========================================================================
++  localparam logic [31:0] CHAINED_WRAP_START = 32'hFFFF_FFF0;
++
++  initial begin
++    wait (rst_n === 1'b1);
++    repeat (8) @(negedge clk);
++    if (count_chained != 0 || dut.u_regs.chained_count != 0) begin
++      fail("CHAINED moved before the wrap run could load it");
++    end
++    force dut.u_regs.chained_count = CHAINED_WRAP_START;
++    #0.1;
++    release dut.u_regs.chained_count;
++    chained_base = CHAINED_WRAP_START;
++    $display("INFO CHAINED loaded with %h at edge %0d", CHAINED_WRAP_START, edge_number);
++  end
++`endif
++
+   // ===========================================================================
+   // Run settings
+   // ===========================================================================
+@@ -279,6 +302,8 @@
    longint      count_redirect_blocks = 0;
    longint      count_misses = 0;
    longint      count_shadow = 0;
 +  longint      count_chained = 0;
++  logic [31:0]  chained_base = '0;     // value that CHAINED counts on from
    longint      event_edges [$];
    bit          restart_seen = 1'b0;
    longint      first_ready_edge = -1;
-@@ -1115,6 +1116,9 @@
+@@ -1115,6 +1140,9 @@
      fetched_t taken;
      taken = fetch_offer;
      taken.take_edge = edge_number;
@@ -19,11 +50,12 @@ diff -ruN a/tb/tcf_tb.sv b/tb/tcf_tb.sv
      if (measuring) begin
        measure_blocks++;
        if (taken.source == SOURCE_CHAIN) begin
-@@ -1228,6 +1232,7 @@
+@@ -1228,6 +1256,8 @@
      count_redirect_blocks = 0;
      count_misses      = 0;
      count_shadow      = 0;
 +    count_chained     = 0;
++    chained_base      = '0;
      restart_seen      = 1'b0;
      seen_redirect     = 1'b0;
      last_redirect_epoch = 0;
@@ -41,27 +73,28 @@ diff -ruN a/tb/tcf_tb_registers.svh b/tb/tcf_tb_registers.svh
  
    // ===========================================================================
    // Driver state, in the reg_clk domain
-@@ -42,6 +44,7 @@
+@@ -42,6 +44,8 @@
    longint       snapshot_redirects;
    longint       snapshot_misses;
    longint       snapshot_shadow;
 +  longint       snapshot_chained;
++  int           quiet_chained_reads = 0;
  
    // ===========================================================================
    // Expected values
-@@ -106,6 +109,11 @@
+@@ -106,6 +110,11 @@
            check_counter("SHADOW", value, snapshot_shadow, count_shadow + recent_events(to_edge));
          end
        end
 +      ADDRESS_CHAINED: begin
 +        if (counters_valid) begin
-+          check_counter("CHAINED", value, snapshot_chained, count_chained);
++          check_counter("CHAINED", longint'(32'(value - chained_base)), snapshot_chained, count_chained);
 +        end
 +      end
        default: begin
          if (value != 0) fail($sformatf("unmapped address %h reads %h", address, value));
        end
-@@ -168,6 +176,7 @@
+@@ -168,6 +177,7 @@
              snapshot_redirects         = count_redirect_blocks;
              snapshot_misses            = count_misses;
              snapshot_shadow            = count_shadow;
@@ -69,8 +102,36 @@ diff -ruN a/tb/tcf_tb_registers.svh b/tb/tcf_tb_registers.svh
              if (register_op.write && register_op.address == ADDRESS_CONTROL) begin
                log_value(control_edges, control_values, edge_number, -1);
              end
-@@ -258,7 +267,7 @@
+@@ -256,9 +266,35 @@
+     register_wait_idle();
+   endtask
  
++  // A read of CHAINED with the fetch port stalled from before the request until
++  // after the acknowledge: no transfer falls inside the read, so the value must
++  // equal the model's count exactly
++  task automatic register_read_chained_quiet();
++    logic [31:0] value;
++    longint      count_before;
++    int          resets_before;
++    fetch_stall_left = 1 << 30;
++    wait_cycles(4);
++    count_before  = count_chained;
++    resets_before = core_resets;
++    register_read(ADDRESS_CHAINED, value);
++    fetch_stall_left = 0;
++    $display("INFO CHAINED read %h with the fetch port stalled at edge %0d, model count %0d", value, edge_number,
++             count_chained);
++    if (core_resets == resets_before) begin
++      quiet_chained_reads++;
++      if (count_chained != count_before) begin
++        fail("a fetch transfer during a stalled CHAINED read");
++      end else if (value != 32'(count_chained) + chained_base) begin
++        fail($sformatf("CHAINED reads %h with the fetch port stalled, expected %h", value,
++                       32'(count_chained) + chained_base));
++      end
++    end
++  endtask
++
    task automatic register_check_all();
      logic [31:0] value;
 -    for (int address = 0; address < 32; address += 4) begin
@@ -98,16 +159,25 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
    function automatic real rate(longint count);
      return (measure_edges > 0) ? real'(count) / real'(measure_edges) : 0.0;
    endfunction
-@@ -111,7 +121,7 @@
+@@ -111,7 +121,16 @@
        fail($sformatf("translator holds %0d credits with no record outstanding, expected 4", credits));
      end
      register_check_all();
 -    register_read(12'h020, value);
 +    register_read(ADDRESS_UNMAPPED, value);
++    register_read_chained_quiet();
++    if (quiet_chained_reads == 0) begin
++      fail("no CHAINED read with the fetch port stalled");
++    end
++`ifdef TCF_CHAINED_WRAP
++    if (32'(count_chained) + chained_base >= chained_base) begin
++      fail($sformatf("CHAINED did not wrap: %0d transfers from %h", count_chained, chained_base));
++    end
++`endif
      $display("INFO edges %0d commits %0d redirects %0d (shadow %0d) misses %0d resolutions %0d dropped %0d",
               edge_number, commits, count_redirects, count_shadow, count_misses, count_resolutions, count_dropped);
      $display("INFO sources chain %0d demand %0d shadow %0d stack %0d, low confidence %0d",
-@@ -377,6 +387,7 @@
+@@ -377,6 +396,7 @@
  
      // Training passes until the chain runs at one block a cycle
      for (int window = 0; window < 40; window++) begin
@@ -115,7 +185,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
        measure_window(256);
        if (rate(measure_blocks) > 0.99) begin
          break;
-@@ -399,6 +410,7 @@
+@@ -399,12 +419,14 @@
      wait_cycles(64);
  
      // Throughput window
@@ -123,7 +193,14 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
      measure_window(6000);
      demand_rate = rate(measure_resolutions);
      chain_rate  = rate(measure_chain);
-@@ -412,6 +424,7 @@
+     if (measure_redirects != 0) begin
+       fail($sformatf("%0d redirects in the trained loop", measure_redirects));
+     end
++    register_read_chained_quiet();
+ 
+     // Mispredicts that hit, with the fetch queue drained
+     measuring_latency = 1'b1;
+@@ -412,6 +434,7 @@
        guest.set_policy((i == 0) ? loop[10] : (i == 1) ? loop[37] : loop[52], POLICY_PERIOD, 2);
      end
      for (int guard = 0; guard < 80 && latency_samples < 16; guard++) begin
@@ -131,7 +208,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
        wait_cycles(100);
      end
      measuring_latency = 1'b0;
-@@ -517,6 +530,9 @@
+@@ -517,6 +540,9 @@
        if (rng.chance(10)) begin
          register_post(1'b0, rng.range(0, 9) * 4, 0);
        end
@@ -141,7 +218,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
        if (rng.chance(4)) begin
          register_post(1'b1, ADDRESS_CONTROL, rng.range(0, 15));
        end
-@@ -525,12 +541,14 @@
+@@ -525,12 +551,14 @@
        end
        if (draw_seed % 2 == 0 && ticks == 90) begin
          core_reset(rng.range(0, 8), rng.range(0, 5));
@@ -156,7 +233,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
        end
      end
      register_wait_idle();
-@@ -1570,6 +1588,7 @@
+@@ -1570,6 +1598,7 @@
      if (source_count[SOURCE_STACK] == 0) begin
        fail("no block from the return stack");
      end
@@ -164,7 +241,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
  
      // Eleven nested calls below one from the main loop fill all 12 entries: once
      // trained, every call and return is predicted
-@@ -1784,11 +1803,12 @@
+@@ -1784,11 +1813,12 @@
    endtask
  
    task automatic test_core_reset();
@@ -182,7 +259,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
  
      build_random_program(24, ring, handlers);
      for (int i = 0; i < guest.block_count; i++) begin
-@@ -1810,11 +1830,13 @@
+@@ -1810,11 +1840,13 @@
        rst_n = 1'b0;
        translator_reset();
        register_post(1'b0, ADDRESS_STATUS, 0);
@@ -196,7 +273,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
        if (first_fill_edge != first_free_edge + 1) begin
          fail($sformatf("first record after the reset seen at edge %0d, the first credit at %0d", first_fill_edge,
                         first_free_edge));
-@@ -1842,6 +1864,7 @@
+@@ -1842,6 +1874,7 @@
      @(negedge clk);
      guest.jump(committed_position, victim);
      core_reset(2, 0);
@@ -204,7 +281,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
      commits_before = commits;
      wait_cycles(1200);
      if (commits == commits_before) begin
-@@ -1856,9 +1879,25 @@
+@@ -1856,9 +1889,25 @@
        fail("core stopped while the register port was in reset");
      end
      register_post(1'b0, ADDRESS_ID, 0);
@@ -230,7 +307,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
    endtask
  
    // ===========================================================================
-@@ -1883,7 +1922,7 @@
+@@ -1883,7 +1932,7 @@
      for (int i = 0; i < 33; i++) begin
        register_vectors[i] = 'x;
      end
@@ -239,7 +316,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
      vectors_run = 0;
      foreach (register_vectors[i]) begin
        if ($isunknown(register_vectors[i])) begin
-@@ -1901,7 +1940,7 @@
+@@ -1901,7 +1950,7 @@
        end
      end
      if (vectors_run != 33) begin
@@ -248,7 +325,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
      end
      register_check_all();
  
-@@ -1945,6 +1984,7 @@
+@@ -1945,6 +1994,7 @@
      end
      register_post(1'b0, ADDRESS_CONTROL, 0);
      register_post(1'b0, ADDRESS_REGION, 0);
@@ -256,7 +333,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
      reg_rst_n = 1'b1;
      register_wait_idle();
  
-@@ -1981,6 +2021,7 @@
+@@ -1981,6 +2031,7 @@
      wait_cycles(4);
      register_post(1'b0, ADDRESS_ID, 0);
      register_post(1'b1, ADDRESS_CONTROL, 32'h0000_0009);

@@ -99,7 +99,8 @@ ECO_MAKE    = $(MAKE) --no-print-directory ECO_VIEWS_ONLY=1 BUILD=$(ECO_DIR) PNR
               HANDOFF_CHAINS=$(ECO_CHAINS) SCAN_NETLIST=$(ECO_PNR)/5_eco.v SCAN_CHAINS=$(ECO_CHAINS) \
               SLVT_FILES="$(ECO_PNR)/5_eco.v $(ECO_FINAL)" XCHECK_TB=$(ECO_SRC)/tb/tcf_xcheck_tb.sv
 
-ECO_CHECKS := eco-audit eco-scan-shift eco-xcheck eco-slvt eco-floorplan-check eco-pin-check eco-timing-model-check
+ECO_CHECKS := eco-audit eco-scan-shift eco-xcheck eco-slvt eco-floorplan-check eco-pin-check eco-timing-model-check \
+              eco-wrap eco-wrap-selftest
 
 .PHONY: eco-handoff eco-commit-views eco-own-checks eco-picture eco-nets $(ECO_CHECKS)
 
@@ -142,6 +143,43 @@ eco-pin-check:
 	@echo "eco-pin-check: the pins of 1.1 are those of the pin table"
 
 eco-own-checks: $(ECO_CHECKS)
+
+# =============================================================================
+# CHAINED wrap run
+# =============================================================================
+# No bench run reaches the counter's wrap (2^32 transfers). This run is the
+# 1.1 bench's workload run built with TCF_CHAINED_WRAP: the counter is loaded
+# 16 below its top through the hierarchy after the first core reset, and the
+# model counts on from the same value, so that the reads during and after the
+# run see the wrap. It reads the patched sources as eco-sources left them.
+include tools/chained_wrap.mk
+
+ECO_WRAP_DIR     = $(ECO_DIR)/checks/chained_wrap
+ECO_WRAP_BAD_DIR = $(ECO_DIR)/checks/chained_wrap_selftest
+ECO_WRAP_BENCH   = $(XCHECK_MODELS) $(ECO_SRC)/model/tcf_model.sv $(ECO_SRC)/tb/tcf_port_checks.sv \
+                   $(ECO_SRC)/tb/tcf_tb.sv
+
+.PHONY: eco-wrap eco-wrap-selftest
+
+eco-wrap:
+	@$(call chained_wrap_run,$(ECO_RTL) $(ECO_WRAP_BENCH),$(ECO_SRC)/tb,$(ECO_WRAP_DIR)) \
+	  || { tail -20 $(ECO_WRAP_DIR)/run.log; echo "eco-wrap: FAIL"; exit 1; }
+	grep 'INFO CHAINED' $(ECO_WRAP_DIR)/run.log
+	grep -q 'INFO CHAINED loaded with fffffff0' $(ECO_WRAP_DIR)/run.log
+	grep -qx 'BENCH PASS' $(ECO_WRAP_DIR)/run.log
+	@echo "eco-wrap: CHAINED wrapped and read as the model counts"
+
+# The same run on a copy of the patched RTL whose counter stops at its top
+eco-wrap-selftest:
+	rm -rf $(ECO_WRAP_BAD_DIR)
+	mkdir -p $(ECO_WRAP_BAD_DIR)
+	cp -r $(ECO_SRC)/rtl $(ECO_WRAP_BAD_DIR)/rtl
+	sed -i -f tests/cases/chained_saturates.sed $(ECO_WRAP_BAD_DIR)/rtl/tcf_regs.sv
+	! cmp -s $(ECO_SRC)/rtl/tcf_regs.sv $(ECO_WRAP_BAD_DIR)/rtl/tcf_regs.sv
+	@! ( $(call chained_wrap_run,$(addprefix $(ECO_WRAP_BAD_DIR)/,$(RTL_FILES)) $(ECO_WRAP_BENCH),$(ECO_SRC)/tb,$(ECO_WRAP_BAD_DIR)) \
+	     && grep -qx 'BENCH PASS' $(ECO_WRAP_BAD_DIR)/run.log )
+	grep -q 'CHAINED reads .* with the fetch port stalled, expected' $(ECO_WRAP_BAD_DIR)/run.log
+	@echo "eco-wrap-selftest: the run failed on a counter that stops at its top, as it must"
 
 # The 1.1 models go to a folder of their own, which no pattern of the 1.0
 # configuration matches
