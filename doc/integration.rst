@@ -61,6 +61,16 @@ rises. A reset pulse must cover at least two rising edges of its clock to
 be seen with certainty, since the first edge may find the synchroniser's
 first stage in the middle of a transition.
 
+At power-up ``reg_rst_n`` must cover at least four rising edges of
+``reg_clk`` (20 ns). The register-port flip-flops hold no known value until
+the reset acts on them, at the third edge after the pin falls, or the fourth
+when the first edge is missed, while the core half of the register handshake
+leaves its own reset two ``clk`` edges after the pin rises. After a shorter
+pulse, a request flip-flop that powers up set can be served by the core,
+once the core is out of reset, with the unknown address, write bit and data
+of the other capture flip-flops. This was seen in the timed gate-level runs
+at SS (specification, section 20.6).
+
 While the core is in reset, ``res_ready``, ``fetch_valid``, ``miss_valid``,
 ``fill_credit`` and ``res_confirm`` are low, already in the cycle in which
 reset takes effect. No port therefore completes a transfer while the logic

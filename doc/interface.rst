@@ -172,7 +172,9 @@ until a resolution with ``res_restart`` set is transferred.
 
 ``reg_rst_n`` enters a two-stage synchroniser on ``reg_clk`` and a second one
 on ``clk``. It resets the request capture in the ``reg_clk`` domain and the
-core-side half of the handshake. While the register domain alone is in
+core-side half of the handshake. At power-up the pulse must cover at least
+four rising edges of ``reg_clk``, so that the request capture is reset before
+the core-side half leaves reset. While the register domain alone is in
 reset, ``reg_ack`` is low, requests are ignored and the core keeps running.
 The first request after the release is served normally.
 

@@ -142,7 +142,21 @@ diff -ruN a/tb/tcf_tb_registers.svh b/tb/tcf_tb_registers.svh
 diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
 --- a/tb/tcf_tb_tests.svh
 +++ b/tb/tcf_tb_tests.svh
-@@ -63,6 +63,16 @@
+@@ -45,8 +45,12 @@
+     core_release(lead);
+   endtask
+ 
++  // The register-port reset covers four rising edges of reg_clk, the power-up
++  // minimum: the request flip-flop is cleared before the core half of the
++  // handshake leaves reset
+   task automatic power_on();
+-    wait_cycles(6);
++    repeat (4) @(posedge reg_clk);
++    @(negedge clk);
+     reg_rst_n = 1'b1;
+     wait_cycles(2);
+     core_release(0);
+@@ -63,6 +67,16 @@
      measuring           = 1'b0;
    endtask
  
@@ -159,7 +173,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
    function automatic real rate(longint count);
      return (measure_edges > 0) ? real'(count) / real'(measure_edges) : 0.0;
    endfunction
-@@ -111,7 +121,16 @@
+@@ -111,7 +125,16 @@
        fail($sformatf("translator holds %0d credits with no record outstanding, expected 4", credits));
      end
      register_check_all();
@@ -177,7 +191,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
      $display("INFO edges %0d commits %0d redirects %0d (shadow %0d) misses %0d resolutions %0d dropped %0d",
               edge_number, commits, count_redirects, count_shadow, count_misses, count_resolutions, count_dropped);
      $display("INFO sources chain %0d demand %0d shadow %0d stack %0d, low confidence %0d",
-@@ -377,6 +396,7 @@
+@@ -377,6 +400,7 @@
  
      // Training passes until the chain runs at one block a cycle
      for (int window = 0; window < 40; window++) begin
@@ -185,7 +199,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
        measure_window(256);
        if (rate(measure_blocks) > 0.99) begin
          break;
-@@ -399,12 +419,14 @@
+@@ -399,12 +423,14 @@
      wait_cycles(64);
  
      // Throughput window
@@ -200,7 +214,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
  
      // Mispredicts that hit, with the fetch queue drained
      measuring_latency = 1'b1;
-@@ -412,6 +434,7 @@
+@@ -412,6 +438,7 @@
        guest.set_policy((i == 0) ? loop[10] : (i == 1) ? loop[37] : loop[52], POLICY_PERIOD, 2);
      end
      for (int guard = 0; guard < 80 && latency_samples < 16; guard++) begin
@@ -208,7 +222,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
        wait_cycles(100);
      end
      measuring_latency = 1'b0;
-@@ -517,6 +540,9 @@
+@@ -517,6 +544,9 @@
        if (rng.chance(10)) begin
          register_post(1'b0, rng.range(0, 9) * 4, 0);
        end
@@ -218,7 +232,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
        if (rng.chance(4)) begin
          register_post(1'b1, ADDRESS_CONTROL, rng.range(0, 15));
        end
-@@ -525,12 +551,14 @@
+@@ -525,12 +555,14 @@
        end
        if (draw_seed % 2 == 0 && ticks == 90) begin
          core_reset(rng.range(0, 8), rng.range(0, 5));
@@ -233,7 +247,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
        end
      end
      register_wait_idle();
-@@ -1570,6 +1598,7 @@
+@@ -1570,6 +1602,7 @@
      if (source_count[SOURCE_STACK] == 0) begin
        fail("no block from the return stack");
      end
@@ -241,7 +255,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
  
      // Eleven nested calls below one from the main loop fill all 12 entries: once
      // trained, every call and return is predicted
-@@ -1784,11 +1813,12 @@
+@@ -1784,11 +1817,12 @@
    endtask
  
    task automatic test_core_reset();
@@ -259,7 +273,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
  
      build_random_program(24, ring, handlers);
      for (int i = 0; i < guest.block_count; i++) begin
-@@ -1810,11 +1840,13 @@
+@@ -1810,11 +1844,13 @@
        rst_n = 1'b0;
        translator_reset();
        register_post(1'b0, ADDRESS_STATUS, 0);
@@ -273,7 +287,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
        if (first_fill_edge != first_free_edge + 1) begin
          fail($sformatf("first record after the reset seen at edge %0d, the first credit at %0d", first_fill_edge,
                         first_free_edge));
-@@ -1842,6 +1874,7 @@
+@@ -1842,6 +1878,7 @@
      @(negedge clk);
      guest.jump(committed_position, victim);
      core_reset(2, 0);
@@ -281,7 +295,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
      commits_before = commits;
      wait_cycles(1200);
      if (commits == commits_before) begin
-@@ -1856,9 +1889,25 @@
+@@ -1856,9 +1893,25 @@
        fail("core stopped while the register port was in reset");
      end
      register_post(1'b0, ADDRESS_ID, 0);
@@ -307,7 +321,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
    endtask
  
    // ===========================================================================
-@@ -1883,7 +1932,7 @@
+@@ -1883,7 +1936,7 @@
      for (int i = 0; i < 33; i++) begin
        register_vectors[i] = 'x;
      end
@@ -316,7 +330,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
      vectors_run = 0;
      foreach (register_vectors[i]) begin
        if ($isunknown(register_vectors[i])) begin
-@@ -1901,7 +1950,7 @@
+@@ -1901,7 +1954,7 @@
        end
      end
      if (vectors_run != 33) begin
@@ -325,7 +339,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
      end
      register_check_all();
  
-@@ -1945,6 +1994,7 @@
+@@ -1945,6 +1998,7 @@
      end
      register_post(1'b0, ADDRESS_CONTROL, 0);
      register_post(1'b0, ADDRESS_REGION, 0);
@@ -333,7 +347,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
      reg_rst_n = 1'b1;
      register_wait_idle();
  
-@@ -1981,6 +2031,7 @@
+@@ -1981,6 +2035,7 @@
      wait_cycles(4);
      register_post(1'b0, ADDRESS_ID, 0);
      register_post(1'b1, ADDRESS_CONTROL, 32'h0000_0009);
