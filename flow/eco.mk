@@ -210,3 +210,9 @@ eco-equiv:
 eco-nets:
 	$(PYTHON) scripts/eco_nets.py --before $(PNR_FINAL) --after $(ECO_FINAL) --record $(ECO_PNR)/eco_changes.txt \
 	  --out $(ECO_PNR)/eco_nets.txt
+
+# =============================================================================
+# Timed gate-level runs
+# =============================================================================
+
+include flow/timed_sim.mk
