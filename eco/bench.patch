@@ -191,7 +191,52 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
      $display("INFO edges %0d commits %0d redirects %0d (shadow %0d) misses %0d resolutions %0d dropped %0d",
               edge_number, commits, count_redirects, count_shadow, count_misses, count_resolutions, count_dropped);
      $display("INFO sources chain %0d demand %0d shadow %0d stack %0d, low confidence %0d",
-@@ -377,6 +400,7 @@
+@@ -204,16 +227,24 @@
+     chain_last_seq  = fetch_seq;
+   endfunction
+ 
+-  // Sampled between edges; a block offered after a fetch stall may have waited
+-  // in the fetch queue, so its read cycle is unknown
++  // Sampled at the rising edge that ends each cycle, where the back end takes
++  // the outputs, under the cycle's number as it stood at the falling edge. A
++  // block offered after a fetch stall may have waited in the fetch queue, so
++  // its read cycle is unknown.
++  longint conflict_edge = 0;
++
+   always @(negedge clk) begin
++    conflict_edge = edge_number;
++  end
++
++  always @(posedge clk) begin
+     if (fetch_ready !== 1'b1) begin
+-      fetch_ready_low = edge_number;
++      fetch_ready_low = conflict_edge;
+     end
+     if (res_valid === 1'b1 && res_ready === 1'b1) begin
+       int index;
+       index = guest.fold_index(res_target, res_context);
+-      lookup_edges.push_back(edge_number);
++      lookup_edges.push_back(conflict_edge);
+       lookup_banks.push_back(index / 256);
+       lookup_sets.push_back(index % 256);
+       if (lookup_edges.size() > 8) begin
+@@ -222,12 +253,12 @@
+         void'(lookup_sets.pop_front());
+       end
+     end
+-    chain_read_bank[int'((edge_number + 2) % CONFLICT_HISTORY)] = -1;
++    chain_read_bank[int'((conflict_edge + 2) % CONFLICT_HISTORY)] = -1;
+     if (fetch_valid === 1'b1 && !fetch_offer_held) begin
+-      if (fetch_redirect === 1'b1 || edge_number - fetch_ready_low < 8) begin
++      if (fetch_redirect === 1'b1 || conflict_edge - fetch_ready_low < 8) begin
+         chain_last_read = -1;
+       end else begin
+-        note_chain_read(edge_number - 1);
++        note_chain_read(conflict_edge - 1);
+       end
+     end
+     fetch_offer_held = (fetch_valid === 1'b1) && (fetch_ready !== 1'b1);
+@@ -377,6 +408,7 @@
  
      // Training passes until the chain runs at one block a cycle
      for (int window = 0; window < 40; window++) begin
@@ -199,7 +244,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
        measure_window(256);
        if (rate(measure_blocks) > 0.99) begin
          break;
-@@ -399,12 +423,14 @@
+@@ -399,12 +431,14 @@
      wait_cycles(64);
  
      // Throughput window
@@ -214,7 +259,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
  
      // Mispredicts that hit, with the fetch queue drained
      measuring_latency = 1'b1;
-@@ -412,6 +438,7 @@
+@@ -412,6 +446,7 @@
        guest.set_policy((i == 0) ? loop[10] : (i == 1) ? loop[37] : loop[52], POLICY_PERIOD, 2);
      end
      for (int guard = 0; guard < 80 && latency_samples < 16; guard++) begin
@@ -222,7 +267,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
        wait_cycles(100);
      end
      measuring_latency = 1'b0;
-@@ -517,6 +544,9 @@
+@@ -517,6 +552,9 @@
        if (rng.chance(10)) begin
          register_post(1'b0, rng.range(0, 9) * 4, 0);
        end
@@ -232,7 +277,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
        if (rng.chance(4)) begin
          register_post(1'b1, ADDRESS_CONTROL, rng.range(0, 15));
        end
-@@ -525,12 +555,14 @@
+@@ -525,12 +563,14 @@
        end
        if (draw_seed % 2 == 0 && ticks == 90) begin
          core_reset(rng.range(0, 8), rng.range(0, 5));
@@ -247,7 +292,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
        end
      end
      register_wait_idle();
-@@ -1570,6 +1602,7 @@
+@@ -1570,6 +1610,7 @@
      if (source_count[SOURCE_STACK] == 0) begin
        fail("no block from the return stack");
      end
@@ -255,7 +300,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
  
      // Eleven nested calls below one from the main loop fill all 12 entries: once
      // trained, every call and return is predicted
-@@ -1784,11 +1817,12 @@
+@@ -1784,11 +1825,12 @@
    endtask
  
    task automatic test_core_reset();
@@ -273,7 +318,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
  
      build_random_program(24, ring, handlers);
      for (int i = 0; i < guest.block_count; i++) begin
-@@ -1810,11 +1844,13 @@
+@@ -1810,11 +1852,13 @@
        rst_n = 1'b0;
        translator_reset();
        register_post(1'b0, ADDRESS_STATUS, 0);
@@ -287,7 +332,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
        if (first_fill_edge != first_free_edge + 1) begin
          fail($sformatf("first record after the reset seen at edge %0d, the first credit at %0d", first_fill_edge,
                         first_free_edge));
-@@ -1842,6 +1878,7 @@
+@@ -1842,6 +1886,7 @@
      @(negedge clk);
      guest.jump(committed_position, victim);
      core_reset(2, 0);
@@ -295,7 +340,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
      commits_before = commits;
      wait_cycles(1200);
      if (commits == commits_before) begin
-@@ -1856,9 +1893,25 @@
+@@ -1856,9 +1901,25 @@
        fail("core stopped while the register port was in reset");
      end
      register_post(1'b0, ADDRESS_ID, 0);
@@ -321,7 +366,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
    endtask
  
    // ===========================================================================
-@@ -1883,7 +1936,7 @@
+@@ -1883,7 +1944,7 @@
      for (int i = 0; i < 33; i++) begin
        register_vectors[i] = 'x;
      end
@@ -330,7 +375,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
      vectors_run = 0;
      foreach (register_vectors[i]) begin
        if ($isunknown(register_vectors[i])) begin
-@@ -1901,7 +1954,7 @@
+@@ -1901,7 +1962,7 @@
        end
      end
      if (vectors_run != 33) begin
@@ -339,7 +384,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
      end
      register_check_all();
  
-@@ -1945,6 +1998,7 @@
+@@ -1945,6 +2006,7 @@
      end
      register_post(1'b0, ADDRESS_CONTROL, 0);
      register_post(1'b0, ADDRESS_REGION, 0);
@@ -347,7 +392,7 @@ diff -ruN a/tb/tcf_tb_tests.svh b/tb/tcf_tb_tests.svh
      reg_rst_n = 1'b1;
      register_wait_idle();
  
-@@ -1981,6 +2035,7 @@
+@@ -1981,6 +2043,7 @@
      wait_cycles(4);
      register_post(1'b0, ADDRESS_ID, 0);
      register_post(1'b1, ADDRESS_CONTROL, 32'h0000_0009);
