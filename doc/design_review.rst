@@ -525,3 +525,55 @@ the table below states.
      - DRC of tcf_eco1, and the ECO's make steps (``make eco``). DRC of
        tcf_eco1 passes; ``make eco`` builds 1.1.
      - closed
+
+6. Timed gate-level runs
+========================
+
+The testbench of revision 1.1 was run on the routed 1.1 netlist with the
+delays of an SDF at SS, TT and FF (specification, section 20.6). Those runs
+gave the findings below. Both revisions share the RTL and the testbench
+code concerned, so T1 and T2 hold for 1.0 as well, whose released testbench
+keeps its short power-up pulse and its monitor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 20 6
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - T1
+     - moderate
+     - At power-up the testbench held ``reg_rst_n`` low over one rising
+       edge of ``reg_clk``. The register-port request flip-flop was then
+       reset only at the third edge, 13.8 ns, after the core half of the
+       handshake and the core had left reset, so that the core served an
+       unknown request and wrote unknown values into ``CONTROL`` and the
+       other registers. The RTL hides this, since an unknown condition
+       there takes the else branch. In silicon a request flip-flop that
+       powers up set would be served with unknown address and data.
+     - The integration notes (section 2.1) and the interface specification
+       (section 2.2) require a power-up pulse over at least four rising
+       edges of ``reg_clk``. The 1.1 testbench powers up that way.
+     - Timed runs at SS from unknown flip-flops: 11 of 12 runs failed with
+       the one-edge pulse, and every run passes with the four-edge pulse
+       (runs record of run 15).
+     - closed
+   * - T2
+     - moderate
+     - The bank-conflict monitor of the calls run samples the fetch outputs
+       at the falling edge of ``clk``, 476 ps after the rising edge, where
+       the constraints allow an output to settle until about 820 ps. At TT,
+       ``fetch_seq`` and ``fetch_addr`` settle before that edge and
+       ``fetch_valid`` after it, so the monitor pairs values of two cycles
+       and the calls run fails.
+     - The monitor takes the outputs at the rising edge that ends each
+       cycle, as the back end does, under the cycle's number as it stood at
+       the falling edge.
+     - Timed run calls at TT failed before the change and passes after it
+       (runs record of run 15). On the RTL every run reports the same
+       throughput figures as before the change.
+     - closed

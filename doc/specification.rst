@@ -2035,3 +2035,109 @@ nets rerouted                      (none)                946
 The setup figure of mode shift is a path from the register port's address
 register into the read-data registers, which the ECO rebuilt (runs record of
 run 13, section 3).
+
+20.5 Verification of the counter
+--------------------------------
+
+The testbench of revision 1.1 counts in its model every fetch transfer with
+``fetch_source`` 0 or 3, clears the count at each core reset, and checks
+``CHAINED`` against it in the three ways below.
+
+==================== ==========================================================
+Check                Runs and rule
+==================== ==========================================================
+read during traffic  workload, random, calls, core-reset and register-port
+                     runs. The value must lie between the model's counts at
+                     the request and at the acknowledge (interface
+                     specification, section 3.6), a window of up to about 26
+                     transfers in the workload run.
+read with the fetch  the end of every run, and the workload run after its
+port stalled         throughput window. ``fetch_ready`` is held low from four
+                     cycles before the request until the acknowledge, so the
+                     value must equal the model's count.
+wrap                 ``make eco-wrap``, the workload run built with the macro
+                     ``TCF_CHAINED_WRAP``. After the first core reset the
+                     counter is loaded with 0xFFFFFFF0 through the hierarchy,
+                     and the model counts on from the same value, so that the
+                     reads after the 16th transfer see the wrap.
+==================== ==========================================================
+
+The wrap run forces a register of the RTL by its hierarchical name, which a
+netlist does not have, so it runs on the RTL only and is not one of the bench
+runs that sign-off repeats on the netlists. ``make eco-wrap-selftest`` runs
+it on a copy of the RTL whose counter stops at its top, and passes only when
+that run fails. The core-reset run reads ``CHAINED`` after a core reset alone
+in mid-traffic, which must clear it, and after a register-port reset alone,
+which must not, and every run reads ``ID`` at its end.
+
+The faults below were written by hand into scratch copies of the 1.1 RTL,
+outside the project's checks, and run through the 12 bench runs and the
+wrap run, first with the bench of release 1.1 (commit fb2e9ee) and then with
+the bench that adds the stalled reads and the wrap run (runs record of run
+14).
+
+========================================= ============ ========================
+Fault                                     Bench runs   Bench runs that fail
+                                          that fail,   now, and the wrap run
+                                          release 1.1
+========================================= ============ ========================
+none                                      0 of 12      0 of 12, wrap passes
+counter starts at 1 after reset           5 of 12      12 of 12, wrap fails
+one extra count once, at 100              2 of 12      11 of 12, wrap fails
+one transfer lost once, at 100            2 of 12      3 of 12, wrap passes
+counts without ``fetch_ready``            3 of 12      10 of 12, wrap fails
+counts ``fetch_source`` 2 too             3 of 12      4 of 12, wrap passes
+bit 31 held at 0                          0 of 12      0 of 12, wrap fails
+stops at its top instead of wrapping      0 of 12      0 of 12, wrap fails
+========================================= ============ ========================
+
+A fault of ``fetch_source`` 2 shows only in runs that take blocks from the
+shadow map, and the lost transfer only where the count stands at 100 in a
+cycle with no transfer behind it, so those runs alone catch them. Every
+fault is caught by at least one run.
+
+20.6 Timed gate-level runs
+--------------------------
+
+``make eco-timed-sim`` runs the 1.1 testbench on the routed 1.1 netlist with
+the delays and timing checks of an SDF at SS, TT and FF. Each SDF is written
+by OpenSTA from the corner's Liberty, the extracted parasitics and the
+functional constraints of the hand-off (``scripts/write_sdf.tcl``). The cell
+models are the kit's RVT models, taken also for the LVT and SLVT cells under
+their names, and the macros keep their behavioural models, timed at their
+pins. The workload run is the default, and ``TIMED_RUNS=all`` runs every
+bench run.
+
+The testbench drives its inputs on the clock edge, while the clock tree
+delays the flip-flops' clock by 230 to 320 ps at TT, so a wrapper delays
+every input but the two clocks by 450 ps. The constraints allow an input
+between the latest clock arrival at the reference register and that arrival
+plus the port's max input delay, which is 283 to 624 ps at TT, 226 to 575 ps
+at FF and 384 to 710 ps at SS on ``clk``. A delay of 450 ps lies inside
+every window, and far inside those of ``reg_clk``.
+
+The violations of the cells' timing checks are reported and do not make a
+run fail. Before both resets are over the inputs and flip-flops start
+unknown, and about 380 violations at TT and FF and 1,700 at SS occur there.
+After that, the only violations are setup and hold of the first stage of the
+request synchroniser ``u_regs.u_request_sync``, which samples the
+asynchronous register-port request as designed.
+
+The results of run 15 are listed below. The one-edge power-up pulse of the
+release testbench showed finding T1 of the design review record at SS. Run
+15a, with that fixed, showed finding T2 at TT, and run 15b has both fixes.
+
+========= ============= =========================================================
+Corner    Runs passed   Notes
+========= ============= =========================================================
+TT        12 of 12      11 of 12 in run 15a, where the testbench's bank-conflict
+                        monitor sampled the fetch outputs at the falling edge
+                        (finding T2)
+FF        12 of 12
+SS        12 of 12      1 of 12 with the one-edge power-up pulse of the
+                        register-port reset (finding T1)
+========= ============= =========================================================
+
+The macros have typical timing only, the SDF carries none of the derates of
+the constraints, and the runs use the maximum delays. The wrap run of
+section 20.5 needs the RTL hierarchy and was not run on the netlist.

@@ -102,10 +102,23 @@ configuration tcf (31 checks passed) and, with `--release`, for tcf_eco1
 recorded in runs/signoff.csv from the run before it. `signoff/pending` is
 empty.
 
+Since release 1.1 its testbench has changed, and its RTL and layout have
+not. Every run now ends with an exact read of `CHAINED` with the fetch port
+stalled, `make eco-wrap` runs the counter through its wrap (run 14), and the
+register port is held in reset over four `reg_clk` edges at power-up, which
+the integration notes now require (finding T1, run 15). The sign-off checks
+of the bench (bench, coverage, mutants, gatesim and faults) and power and IR
+drop passed on tcf_eco1 with the new testbench in partial runs (run 15b),
+with figures within 0.2% of the release run's. The whole sign-off run was
+not repeated. The first timed gate-level runs of the 1.1 netlist
+(`make eco-timed-sim`, run 15) found T1 and a sampling point of the
+testbench that a netlist with delays does not meet (finding T2, fixed in
+the 1.1 testbench). All 12 runs now pass at SS, TT and FF (run 15b).
+
 Closed: the RTL at full size with its testbench, reference model and Murphi
 models; every review finding (R1 to R15, S1 to S6, M1, B1 to B3, N1, E1 to
-E5); the 2:1 die; the flow from synthesis to GDS with scan; timing in both
-modes at every corner; power, IR drop, DRC and LVS; equivalence; the
+E5, T1, T2); the 2:1 die; the flow from synthesis to GDS with scan; timing
+in both modes at every corner; power, IR drop, DRC and LVS; equivalence; the
 hand-off views with their checks; revision 1.1 as an ECO with its frozen
 layout, own checks and equivalence proof. The pin table of the integration
 notes had been written from run 11's layout; it was written again from the
@@ -119,10 +132,13 @@ Open or not run:
 
 - Two mutants survive in both revisions (26, 99; specification, section
   17.3), and the bench's known weaknesses are listed in section 17.4. The
-  1.1 checks of `CHAINED` accept a read anywhere between the count at the
-  request and the count at the acknowledge, a window of up to about 26
-  transfers, so a count off by a few would pass, and no run reaches the
-  counter's wrap.
+  reads of `CHAINED` during traffic accept the window between the counts at
+  the request and at the acknowledge. Only the stalled reads are exact, and
+  the wrap run works on the RTL alone (specification, section 20.5).
+- The timed runs use maximum delays without derates and the macros'
+  typical timing, and are not part of CI or `make signoff`.
+- The 1.0 testbench, which is released, keeps its one-edge power-up pulse of
+  the register-port reset and its falling-edge monitor (findings T1, T2).
 - The DRC deck ran on 103 of the die's 512 windows, as sign-off draws them;
   a second draw (`--seed 2`) passed on each revision's layout.
 - The macros have typical-only timing views and estimated power.
@@ -144,7 +160,9 @@ step that each one runs. The test command is `make test`.
 | `make signoff` | `make route`, `make eco` and the hand-off views of both revisions, the own scripts on each, then the whole `signoff` run of each configuration (`signoff/tcf.toml`, `signoff/tcf_eco1.toml`) side by side; passes only on SIGNOFF PASS for both with every own script passing |
 | `make eco` | revision 1.1: the patched sources, their synthesis, and the ECO on the routed 1.0 database to GDS |
 | `make eco-test` | `signoff` lock, design and bench of revision 1.1 |
-| `make eco-own-checks` | the own scripts on the 1.1 layout: audit, scan shift, four-state reset check, SLVT share, floorplan and scan check, pin table, timing models |
+| `make eco-own-checks` | the own scripts on the 1.1 layout: audit, scan shift, four-state reset check, SLVT share, floorplan and scan check, pin table, timing models, and the wrap run of `CHAINED` with its self-test |
+| `make eco-wrap` | the 1.1 workload run with `CHAINED` loaded 16 below its top, read through its wrap (RTL only) |
+| `make eco-timed-sim` | the 1.1 testbench on the routed 1.1 netlist with SDF delays at SS, TT and FF: the workload run, or every run with `TIMED_RUNS=all` (outside CI) |
 | `make eco-equiv` | equivalence of the 1.1 netlist with the patched RTL |
 | `make eco-nets` | the nets whose wiring the ECO changed, by cause |
 | `make early` | `signoff --early` on the placed DEF |
@@ -158,8 +176,9 @@ step that each one runs. The test command is `make test`.
 CI (`.ci/run`) runs the test command, the flow through GDS, `make early`, the
 floorplan check, the own checks and their self-tests, the audit and the
 equivalence proof, then `make eco`, the 1.1 bench (`make eco-test`), the own
-checks on the 1.1 layout and its equivalence proof, from a clean clone. `build/` holds every result and is
-never committed. Run records are in [runs/](runs/).
+checks on the 1.1 layout, the wrap run of `CHAINED` with its self-test and
+the 1.1 equivalence proof, from a clean clone. `build/` holds every result
+and is never committed. Run records are in [runs/](runs/).
 
 ## Hand-off
 
