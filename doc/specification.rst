@@ -2070,8 +2070,8 @@ that run fails. The core-reset run reads ``CHAINED`` after a core reset alone
 in mid-traffic, which must clear it, and after a register-port reset alone,
 which must not, and every run reads ``ID`` at its end.
 
-The faults below were written by hand into scratch copies of the 1.1 RTL,
-outside the project's checks, and run through the 12 bench runs and the
+The faults below were planted one at a time in scratch copies of the 1.1
+RTL, outside the project's checks, and run through the 12 bench runs and the
 wrap run, first with the bench of release 1.1 (commit fb2e9ee) and then with
 the bench that adds the stalled reads and the wrap run (runs record of run
 14).

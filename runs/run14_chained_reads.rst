@@ -75,11 +75,11 @@ the fetch port for two reads, so power and IR drop were run again
 (``--only power,ir``, 10 min 47 s): 124.03 mW, VDD 1.734% and VSS 1.419%,
 against 124.1 mW, 1.734% and 1.419% in the release run.
 
-4. Faults tried by hand
-=======================
+4. Faults planted in scratch copies
+===================================
 
-The faults below were written into scratch copies of the patched RTL, one
-at a time, and run through the 12 bench runs and the wrap run with the
+The faults below were planted in scratch copies of the patched RTL, one at
+a time, and run through the 12 bench runs and the wrap run with the
 simulator, first with the bench of release 1.1 and then with the bench of
 this run. They are not part of the project's checks. The runs are listed in
 the order of ``design.json`` (workload, epochs, miss, fills, shadow, calls,
@@ -111,6 +111,6 @@ top bit can be seen only through the wrap run.
   stalled reads are exact.
 * The wrap run forces an RTL register by name, so it runs on the RTL alone,
   not on the netlists, and it is not a bench run of sign-off.
-* The hand-made faults above ran outside the project's checks, and none of
+* The planted faults above ran outside the project's checks, and none of
   them was added as a ``[[fault]]`` of tcf_eco1, since the release bench
   already failed on each of those that a bench run can see.

@@ -27,7 +27,7 @@ SS        +47.6 ps     +27.9 ps     314.9 to 426.6 ps
 ========= ============ ============ =========================
 
 Every cell and macro of the netlist took its delays and checks from the SDF
-(90,509 instances, no entry left unread, in the probe that preceded the make
+(90,509 instances, no entry left unread, in the scratch runs that preceded the make
 target). Each run compiles and annotates in about 3 s and simulates at about
 200 cycles a second on two threads.
 
@@ -135,7 +135,7 @@ IR drop, VDD and VSS            1.734%, 1.419%                1.734%, 1.419%
 * The macros have typical timing only, and their checks act only as
   reports.
 * The SDF carries the maximum delays and none of the derates of the
-  constraints. The minimum delays were run once, in the probe, on the
+  constraints. The minimum delays were run once, in a scratch run, on the
   workload run at TT, which passed.
 * The wrap run of ``CHAINED`` needs the RTL hierarchy and was not run on
   the netlist.
