@@ -129,6 +129,22 @@ power, workload run, SS         124.05 mW                     124.1 mW
 IR drop, VDD and VSS            1.734%, 1.419%                1.734%, 1.419%
 =============================== ============================= =====================
 
+Run 15r is ``make signoff`` on a clean clone of commit 2e5ed55, which
+carries the testbench of run 15b. It rebuilt both layouts, passed every own
+script on each (the wrap run and its self-test among them) and gave the
+verdicts below in 89 min 22 s (1,845 s of build and own scripts, 3,517 s of
+the two sign-off runs side by side). No lock folder lay beside the clone,
+so the lock check was not applicable.
+
+=========== ============================================ ==================================
+Config      Verdict                                      Figures
+=========== ============================================ ==================================
+tcf         SIGNOFF PASS, 30 passed                      setup +40.7 ps, hold +9.7 ps,
+                                                         124.04 mW, record 19 of 19
+tcf_eco1    SIGNOFF PASS, 31 passed, frozen among them   setup +40.8 ps, hold +9.6 ps,
+                                                         124.05 mW, record 19 of 19
+=========== ============================================ ==================================
+
 5. Not run
 ==========
 

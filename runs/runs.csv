@@ -18,3 +18,4 @@ run,date UTC,RTL,shadow entries,stage reached,setup WNS ps,setup TNS ps,hold WNS
 14,2026-12-21 00:12,1.1 RTL of run 13c; bench with stalled and wrap reads of CHAINED,80,"sign-off of the 1.1 bench (lock, design, bench, coverage, mutants, gatesim, faults): 7 passed; wrap run and its self-test pass",n/a (layout of 13c),n/a,n/a (layout of 13c),n/a,n/a,n/a,n/a,n/a,n/a,run14_chained_reads.rst
 15a,2026-12-21 01:34,1.1 RTL of run 13c; bench with the four-edge power-up of the register port,80,"timed gate-level runs of the routed 1.1 netlist (SDF, max delays): TT 11 of 12 (calls fails, finding T2), FF 12 of 12, SS 12 of 12; SS with the one-edge pulse 1 of 12 (finding T1)",+168.9 (TT SDF run; no derates),n/a,+17.5 (TT SDF run; no derates),n/a,n/a,n/a,n/a,n/a,n/a,run15_timed_sim.rst
 15b,2026-12-21 02:00,1.1 RTL of run 13c; bench of 15a with the bank-conflict monitor sampling at the rising edge,80,"timed gate-level runs: TT, FF and SS 12 of 12 each; sign-off of the bench (7 checks) and power and IR drop pass on tcf_eco1",+168.9 (TT SDF run; no derates),n/a,+17.5 (TT SDF run; no derates),n/a,n/a,n/a,n/a,n/a,n/a,run15_timed_sim.rst
+15r,2026-12-21 04:12,2e5ed55 (clean clone; layouts of runs 12 and 13c; bench of 15b),80,"make signoff: tcf SIGNOFF PASS (30 passed), tcf_eco1 SIGNOFF PASS (31 passed), own scripts passing, 89 min",+40.8 (sign-off),0,+9.6 (sign-off),0,0,12741.0,90489,66.31,16.77,run15_timed_sim.rst

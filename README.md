@@ -109,8 +109,12 @@ register port is held in reset over four `reg_clk` edges at power-up, which
 the integration notes now require (finding T1, run 15). The sign-off checks
 of the bench (bench, coverage, mutants, gatesim and faults) and power and IR
 drop passed on tcf_eco1 with the new testbench in partial runs (run 15b),
-with figures within 0.2% of the release run's. The whole sign-off run was
-not repeated. The first timed gate-level runs of the 1.1 netlist
+with figures within 0.2% of the release run's. `make signoff` on a clean
+clone of commit 2e5ed55 then gave SIGNOFF PASS for tcf (30 checks passed)
+and tcf_eco1 (31 passed, frozen and record among them), with every own
+script passing, the wrap run and its self-test among them, and `make`
+exiting 0 after 89 min (run 15r; lock not applicable without a lock folder
+beside the clone). The first timed gate-level runs of the 1.1 netlist
 (`make eco-timed-sim`, run 15) found T1 and a sampling point of the
 testbench that a netlist with delays does not meet (finding T2, fixed in
 the 1.1 testbench). All 12 runs now pass at SS, TT and FF (run 15b).
