@@ -19,10 +19,10 @@ proc to_um {value} {
 # macros over the core. FP_GROWTH reserves room for taps, port buffers, tree
 # and repair cells until the outline is frozen from a routed pass: from the
 # scan netlist to the routed design the cell area grew by 13 %.
-set target_utilisation [flow_env FP_UTILISATION 0.66]
+set target_utilisation [setting utilisation_goal [flow_env FP_UTILISATION 0.66]]
 set growth             [flow_env FP_GROWTH      0.13]
 set macro_area         [flow_env FP_MACRO_AREA  18258]
-set left_column        [flow_env FP_LEFT_COLUMN 30.0]
+set left_column        [setting left_column [flow_env FP_LEFT_COLUMN 30.0]]
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -53,6 +53,8 @@ if {[flow_env FP_CORE_HEIGHT ""] ne ""} {
   set core_height $::env(FP_CORE_HEIGHT)
   set core_width  [expr {2.0 * $core_height}]
 }
+set core_height [setting core_height $core_height]
+set core_width  [setting core_width  $core_width]
 set rows [expr {$core_height / $core_step}]
 if {abs($rows - round($rows)) > 1e-6 || abs($core_width - 2.0 * $core_height) > 1e-6} {
   error "floorplan: core $core_width x $core_height um is not 2:1 on whole rows"
@@ -96,6 +98,7 @@ set channel [expr {($core_width - $left_column - $band_width) / 7.0}]
 if {$channel < $channel_min} {
   set channel $channel_min
 }
+set channel [setting channel $channel]
 set channel [expr {floor($channel / $pitch_m5 + 1e-6) * $pitch_m5}]
 set left_column [expr {$core_width - $band_width - 7.0 * $channel}]
 if {$left_column < 14.0} {
@@ -191,7 +194,7 @@ puts [format "floorplan: left column %.3f um, channel %.3f um, band top %.3f um"
 # -----------------------------------------------------------------------------
 # Channels are too narrow for tapped rows: rows there are dropped and the
 # channel gets a hard placement blockage, leaving it to the macro pins' wires.
-set macro_halo 2.0
+set macro_halo   [setting macro_halo 2.0]
 set tap_distance 25
 
 tapcell \
@@ -244,7 +247,29 @@ foreach {pattern edge range} $pin_regions {
   set_io_pin_constraint -pin_names [get_ports $pattern] -region $region
 }
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0
+# A derived layout keeps the pin order of an earlier one's pin table: the
+# pins of each region above keep their places along the earlier layout's
+# region, scaled to the new one. Its settings give the earlier regions.
+set pin_table [setting pin_table ""]
+if {$pin_table eq ""} {
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0
+} else {
+  source [file join [file dirname [info script]] pins.tcl]
+  set edge_length [dict create top $die_width bottom $die_width left $die_uy]
+  set groups {}
+  foreach {pattern edge range} $pin_regions {
+    if {$range eq ""} {
+      set range [list 0.0 [dict get $edge_length $edge]]
+    }
+    set old_range [dict get [setting pin_table_regions {}] $pattern]
+    set key [list $edge $old_range $range]
+    dict lappend group_patterns $key $pattern
+  }
+  dict for {key patterns} $group_patterns {
+    lappend groups {*}$key $patterns
+  }
+  place_pins_in_order $pin_table $groups $die_uy [setting pin_gap 0.096]
+}
 
 # -----------------------------------------------------------------------------
 # Power grid and scan flops
@@ -262,6 +287,7 @@ puts $settings [list set die_area_box     [round3 [list 0 0 $die_ux $die_uy]]]
 puts $settings [list set core_area_box    [round3 [list $core_lx $core_ly $core_ux $core_uy]]]
 puts $settings [list set band_bottom      [round3 $band_bottom]]
 puts $settings [list set utilisation_goal $target_utilisation]
+puts $settings [list set die_area_max     [setting die_area_max 49556.0]]
 puts $settings [list set left_column      [round3 $left_column]]
 puts $settings [list set channel          [round3 $channel]]
 puts $settings [list set band_height      [round3 [expr {$band_top - $core_ly}]]]

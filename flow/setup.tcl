@@ -12,6 +12,24 @@ proc flow_env {name default} {
   return $default
 }
 
+# -----------------------------------------------------------------------------
+# Settings of a derived layout
+# -----------------------------------------------------------------------------
+# Each layout script takes a value by name with the 1.0 value as its default.
+# A derived layout's settings file, named by FLOW_SETTINGS, sets the values
+# in which it differs, as elements of the array 'setting'.
+set settings_file [flow_env FLOW_SETTINGS ""]
+if {$settings_file ne ""} {
+  source $settings_file
+}
+
+proc setting {name default} {
+  if {[info exists ::setting($name)]} {
+    return $::setting($name)
+  }
+  return $default
+}
+
 set platform_dir  [flow_env PLATFORM_DIR  $::env(FLOW_HOME)/platforms/asap7]
 set pnr_dir       [flow_env PNR_DIR       build/pnr]
 set netlist       [flow_env SYNTH_NETLIST build/synth/tcf.v]

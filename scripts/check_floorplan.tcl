@@ -67,8 +67,11 @@ note [format "die %.3f x %.3f um, aspect %.4f, area %.1f um2" $die_width $die_he
 if {$die_aspect < 1.995 || $die_aspect > 2.005} {
   fail [format "die aspect %.4f is outside 1.995 to 2.005" $die_aspect]
 }
-if {$die_area > 49556.0} {
-  fail [format "die area %.1f um2 is over 49,556 um2" $die_area]
+if {![info exists die_area_max]} {
+  set die_area_max 49556.0
+}
+if {$die_area > $die_area_max} {
+  fail [format "die area %.1f um2 is over %.1f um2" $die_area $die_area_max]
 }
 foreach {key value} [list lx $die_lx ly $die_ly ux $die_ux uy $die_uy] expected $die_area_box {
   if {![near $value $expected]} {
