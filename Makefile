@@ -109,6 +109,10 @@ STAMP_WORDS_synth = $(SHADOW_ENTRIES) $(SYNTH_LEAK_PRICE) $(SYNTH_EFFORT) $(SYNT
 
 $(STAMPS)/synth.sha: $(CELLLIST_DIR)/synth_dont_use.txt
 
+# A layout of a netlist synthesised elsewhere (LAYOUT_NETLIST) takes it as
+# a source, and this synthesis has no rule there.
+ifndef LAYOUT_NETLIST
+
 # The netlist is replaced only when its text changes, so that the layout
 # stages, which go by its date, rerun only then.
 $(SYNTH_DIR)/synth.log: $(STAMPS)/synth.sha
@@ -122,6 +126,7 @@ $(SYNTH_DIR)/synth.log: $(STAMPS)/synth.sha
 	grep -E 'FLOW-04[0-6]|Warning|ERROR' $@ || true
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.log ;
+endif
 
 synth: $(SYNTH_NETLIST)
 
@@ -221,6 +226,7 @@ include flow/stages.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include flow/eco.mk
+include flow/compact.mk
 
 # =============================================================================
 # Sign-off runs of CI
@@ -249,51 +255,87 @@ early: $(PNR_PLACE)
 # Sign-off of the block and of its revisions
 # =============================================================================
 
-# Every result rebuilt to GDS and the hand-off views, 1.0 and the 1.1 ECO on
-# it, the own scripts on each, then the whole sign-off run of each
-# configuration in both modes at every corner, side by side unless
-# SIGNOFF_SERIAL is set. Each step runs even when an earlier one failed, so
-# that one run lists every miss; the target passes only when every step
-# passes and both verdicts are SIGNOFF PASS.
-SIGNOFF_OUT       ?= $(BUILD)/signoff/tcf
-SIGNOFF_JOBS      ?= 4
-SIGNOFF_FLAGS     ?=
-SIGNOFF_STEPS     ?= route handoff audit audit-selftest scan-shift xcheck slvt floorplan-check \
-                     timing-model-check
-ECO_SIGNOFF_OUT   ?= $(BUILD)/signoff/tcf_eco1
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-ECO_SIGNOFF_STEPS ?= eco eco-handoff eco-own-checks
-SIGNOFF_SERIAL    ?=
+# Every result rebuilt to GDS and the hand-off views: 1.0, the 1.1 ECO on it
+# and the 2.0 layout of the 1.1 netlist, the own scripts on each and the
+# release databases' sums, then the whole sign-off run of each configuration
+# in both modes at every corner. SIGNOFF_CONFIGS names the configurations to
+# run; SIGNOFF_GROUPS sets how many run side by side (each group waits for the
+# one before). Each step runs even when an earlier one failed, so that one run
+# lists every miss; the target passes only when every step passes and every
+# verdict is SIGNOFF PASS.
+SIGNOFF_JOBS          ?= 4
+SIGNOFF_FLAGS         ?=
+SIGNOFF_STEPS         ?= route handoff audit audit-selftest scan-shift xcheck slvt floorplan-check \
+                         timing-model-check
+ECO_SIGNOFF_FLAGS     ?= $(SIGNOFF_FLAGS)
+ECO_SIGNOFF_STEPS     ?= eco eco-handoff eco-own-checks release-check release-check-selftest
+COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+COMPACT_SIGNOFF_STEPS ?= compact compact-handoff compact-own-checks compact-floorplan-check-selftest
+SIGNOFF_CONFIGS       ?= tcf tcf_eco1 tcf_compact
+SIGNOFF_GROUPS        ?= tcf,tcf_eco1 tcf_compact
+SIGNOFF_DIR           ?= $(BUILD)/signoff
 
-# $(call signoff_run,CONFIG,FLAGS,OUT) runs one configuration into OUT.log
-signoff_run = $(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) $(2) --out $(3) > $(3).log 2>&1
+signoff_flags_tcf         = $(SIGNOFF_FLAGS)
+signoff_flags_tcf_eco1    = $(ECO_SIGNOFF_FLAGS)
+signoff_flags_tcf_compact = $(COMPACT_SIGNOFF_FLAGS)
+signoff_steps_tcf         = $(SIGNOFF_STEPS)
+signoff_steps_tcf_eco1    = $(ECO_SIGNOFF_STEPS)
+signoff_steps_tcf_compact = $(COMPACT_SIGNOFF_STEPS)
+
+# $(call signoff_run,CONFIG) runs one configuration into SIGNOFF_DIR/CONFIG.log
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(signoff_flags_$(1)) --out $(SIGNOFF_DIR)/$(1) \
+              > $(SIGNOFF_DIR)/$(1).log 2>&1
 
 signoff:
-	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(ECO_SIGNOFF_OUT))
+	@mkdir -p $(SIGNOFF_DIR)
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
+	for step in $(foreach config,$(SIGNOFF_CONFIGS),$(signoff_steps_$(config))); do \
 	  start=$$SECONDS; \
 	  echo "signoff: make $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	  echo "signoff: make $$step took $$((SECONDS - start)) s"; \
 	done; \
 	start=$$SECONDS; \
-	if [ -n "$(SIGNOFF_SERIAL)" ]; then \
-	  $(call signoff_run,signoff/tcf.toml,$(SIGNOFF_FLAGS),$(SIGNOFF_OUT)); \
-	  $(call signoff_run,signoff/tcf_eco1.toml,$(ECO_SIGNOFF_FLAGS),$(ECO_SIGNOFF_OUT)); \
-	else \
-	  $(call signoff_run,signoff/tcf.toml,$(SIGNOFF_FLAGS),$(SIGNOFF_OUT)) & \
-	  $(call signoff_run,signoff/tcf_eco1.toml,$(ECO_SIGNOFF_FLAGS),$(ECO_SIGNOFF_OUT)); \
-	  wait; \
-	fi; \
+	$(foreach group,$(SIGNOFF_GROUPS),$(foreach config,$(filter $(SIGNOFF_CONFIGS),$(subst $(comma), ,$(group))),\
+	  { $(call signoff_run,$(config)); } &) wait;) \
 	echo "signoff: the sign-off runs took $$((SECONDS - start)) s"; \
-	tail -n 3 $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; \
-	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
-	eco_verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(ECO_SIGNOFF_OUT).log | tail -1); \
+	passed=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  tail -n 3 $(SIGNOFF_DIR)/$$config.log; \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_DIR)/$$config.log | tail -1); \
+	  echo "signoff: $$config $${verdict:-no verdict line}"; \
+	  [[ "$$verdict" == "SIGNOFF PASS "* ]] || passed=0; \
+	done; \
 	echo "signoff: own steps failed:$${failed:- none}"; \
-	echo "signoff: tcf $${verdict:-no verdict line}"; \
-	echo "signoff: tcf_eco1 $${eco_verdict:-no verdict line}"; \
-	test -z "$$failed" && [[ "$$verdict" == "SIGNOFF PASS "* ]] && [[ "$$eco_verdict" == "SIGNOFF PASS "* ]]
+	test -z "$$failed" && test $$passed -eq 1
+
+comma := ,
+
+# =============================================================================
+# Released databases
+# =============================================================================
+# The routed databases of releases 1.0 and 1.1, rebuilt by make route and
+# make eco, against the sha256 sums of their release records. The self-test
+# runs the same comparison on a copy of the 1.0 database with one byte
+# appended, and passes only if it fails there.
+RELEASE_SUMS     := runs/release_databases.sha256
+RELEASE_SELFTEST := $(BUILD)/checks/release_selftest
+
+.PHONY: release-check release-check-selftest
+
+release-check:
+	sha256sum --check --strict $(RELEASE_SUMS)
+
+release-check-selftest:
+	rm -rf $(RELEASE_SELFTEST)
+	mkdir -p $(RELEASE_SELFTEST)
+	cp $(PNR_ROUTE) $(RELEASE_SELFTEST)/4_route.odb
+	printf '\0' >> $(RELEASE_SELFTEST)/4_route.odb
+	grep ' build/pnr/4_route.odb$$' $(RELEASE_SUMS) | sed 's| build/pnr/| $(RELEASE_SELFTEST)/|' > $(RELEASE_SELFTEST)/sums.txt
+	test -s $(RELEASE_SELFTEST)/sums.txt
+	! sha256sum --check --strict $(RELEASE_SELFTEST)/sums.txt > $(RELEASE_SELFTEST)/run.log 2>&1
+	grep -q '4_route.odb: FAILED$$' $(RELEASE_SELFTEST)/run.log
+	@echo "release-check-selftest: the comparison failed on a changed 1.0 database, as it must"
 
 # Executables of the four tools, for a presence check
 print-tools:

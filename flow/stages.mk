@@ -7,6 +7,10 @@ OPENROAD  ?= openroad
 KLAYOUT   ?= klayout
 PICTURE   ?= $(PNR_DIR)/layout.png
 PICTURE_ROUTED ?= $(PNR_DIR)/layout_routed.png
+PICTURE_CONGESTION ?= $(PNR_DIR)/layout_congestion.png
+PICTURE_DENSITY    ?= $(PNR_DIR)/layout_density.png
+PICTURE_SUBDUED    ?= $(PNR_DIR)/layout_subdued.png
+PICTURE_THREADS    ?= 2
 
 PNR_FLOOR  = $(PNR_DIR)/1_floorplan.odb
 PNR_PLACE  = $(PNR_DIR)/2_place.odb
@@ -18,11 +22,13 @@ PNR_GDS    = $(PNR_DIR)/final.gds
 # Netlists that the layout writes, the last one routed
 FLOW_NETLISTS = $(PNR_DIR)/2_place.v $(PNR_DIR)/4_route.v
 
-PNR_COMMON = flow/setup.tcl flow/lef.tcl flow/report.tcl $(SYNTH_NETLIST) $(FUNC_SDC) $(DONT_USE)
+# A derived layout's settings file (FLOW_SETTINGS) is an input of every stage.
+PNR_COMMON = flow/setup.tcl flow/lef.tcl flow/report.tcl $(SYNTH_NETLIST) $(FUNC_SDC) $(DONT_USE) $(FLOW_SETTINGS)
 
 export PNR_DIR
 
-.PHONY: floorplan place cts route gds picture picture-routed floorplan-check floorplan-check-selftest
+.PHONY: floorplan place cts route gds picture picture-routed picture-congestion picture-subdued \
+        floorplan-check floorplan-check-selftest
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -35,7 +41,7 @@ cts: $(PNR_CTS)
 route: $(PNR_ROUTE) $(PNR_FINAL) $(PNR_GDS)
 gds: $(PNR_GDS)
 
-$(PNR_FLOOR): flow/floorplan.tcl flow/outline.tcl flow/pdn.tcl flow/scan.tcl $(PNR_COMMON)
+$(PNR_FLOOR): flow/floorplan.tcl flow/outline.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $(PNR_COMMON)
 	mkdir -p $(PNR_DIR)
 	$(PNR) flow/floorplan.tcl > $(PNR_DIR)/1_floorplan.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/1_floorplan.log; exit 1; }
@@ -76,13 +82,34 @@ picture-routed: $(PNR_FINAL)
 	  || { tail -20 $(PNR_DIR)/picture_routed.log; exit 1; }
 	test -s $(PICTURE_ROUTED)
 
+# Heat maps and layer colours need the GUI, which runs offscreen.
+picture-congestion: $(PNR_PLACE)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/2_place.def \
+	  PICTURE_CONGESTION_PNG=$(abspath $(PICTURE_CONGESTION)) PICTURE_DENSITY_PNG=$(abspath $(PICTURE_DENSITY)) \
+	  $(OPENROAD) -gui -no_splash -exit -threads $(PICTURE_THREADS) flow/picture_congestion.tcl \
+	  > $(PNR_DIR)/picture_congestion.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/picture_congestion.log; exit 1; }
+	test -s $(PICTURE_CONGESTION)
+	test -s $(PICTURE_DENSITY)
+
+picture-subdued: $(PNR_FINAL)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_FINAL) PICTURE_PNG=$(abspath $(PICTURE_SUBDUED)) \
+	  $(OPENROAD) -gui -no_splash -exit -threads $(PICTURE_THREADS) flow/picture_subdued.tcl \
+	  > $(PNR_DIR)/picture_subdued.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/picture_subdued.log; exit 1; }
+	test -s $(PICTURE_SUBDUED)
+
 # -----------------------------------------------------------------------------
 # Floorplan and scan check
 # -----------------------------------------------------------------------------
 # The self-test feeds the check a settings file with one mirrored macro turned
-# to MX, and passes only if the check fails on exactly that.
+# to MX, then a wrong die, and passes only if the check fails on exactly each.
 CHECK_DEF      ?= $(PNR_DIR)/2_place.def
 CHECK_SETTINGS ?= $(PNR_DIR)/floorplan_settings.tcl
+
+# The wrong die of the self-test, and the failure that it must give
+CHECK_WRONG_DIE      ?= tests/cases/floorplan_wrong_die.sed
+CHECK_WRONG_DIE_SAYS ?= die aspect 1.9726 is outside
 
 floorplan-check: $(PNR_PLACE)
 	CHECK_DEF=$(CHECK_DEF) CHECK_SETTINGS=$(CHECK_SETTINGS) \
@@ -97,12 +124,12 @@ floorplan-check-selftest: $(PNR_PLACE)
 	  grep -q "orientation MX" $(PNR_DIR)/check_selftest.log \
 	    || { echo "floorplan check failed for another reason"; tail -20 $(PNR_DIR)/check_selftest.log; exit 1; }; \
 	  echo "floorplan check fails on a wrong orientation, as it must"
-	sed -f tests/cases/floorplan_wrong_die.sed $(CHECK_DEF) > $(PNR_DIR)/check_wrong_die.def
+	sed -f $(CHECK_WRONG_DIE) $(CHECK_DEF) > $(PNR_DIR)/check_wrong_die.def
 	! cmp -s $(CHECK_DEF) $(PNR_DIR)/check_wrong_die.def
 	CHECK_DEF=$(PNR_DIR)/check_wrong_die.def CHECK_SETTINGS=$(CHECK_SETTINGS) \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_selftest_die.log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -eq 0 ]; then echo "floorplan check passed a die that is not 2:1"; exit 1; fi; \
-	  grep -q "die aspect 1.9726 is outside" $(PNR_DIR)/check_selftest_die.log \
+	  if [ $$status -eq 0 ]; then echo "floorplan check passed a wrong die"; exit 1; fi; \
+	  grep -q "$(CHECK_WRONG_DIE_SAYS)" $(PNR_DIR)/check_selftest_die.log \
 	    || { echo "floorplan check failed for another reason"; tail -20 $(PNR_DIR)/check_selftest_die.log; exit 1; }; \
-	  echo "floorplan check fails on a die that is not 2:1, as it must"
+	  echo "floorplan check fails on a wrong die ($(CHECK_WRONG_DIE_SAYS)), as it must"
