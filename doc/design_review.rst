@@ -577,3 +577,106 @@ keeps its short power-up pulse and its monitor.
        (runs record of run 15). On the RTL every run reports the same
        throughput figures as before the change.
      - closed
+
+7. Compact derivative (release 2.0)
+===================================
+
+The plan of the compact derivative (specification, section 14.7) was read
+against the requirements, the plan, the kit's macro and technology abstracts
+and the released floorplan's figures before its first placement. Findings C1
+to C6 changed the plan and the work order as the table below states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 20 6
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - serious
+     - The plan kept every other limit of the block, the 66% utilisation
+       among them. At the planned die the cells and macros stand at about
+       76%, so the floorplan check fails, or the requirement reads as
+       relaxed.
+     - The 66% rule stays with 1.0 and 1.1. The derivative's outline is set
+       by its die goal, and its utilisation (74.4% at the routed area of
+       1.1) is its own figure, derived in the specification and held by its
+       own floorplan check, whose settings carry a goal of 74% and a die of
+       at most 43,000 um2.
+     - ``make compact-floorplan-check`` passes on run 16d (die 42,989.0
+       um2, 2.0000:1, placed 73.12%). Its self-test
+       (``make compact-floorplan-check-selftest``) feeds it 1.0's die,
+       which is 2:1 but 48,205.1 um2, and passes only on the failure
+       "die area 48205.1 um2 is over 43000.0 um2".
+     - closed
+   * - C2
+     - serious
+     - Moving the fill, miss and register logic up beside the shadow map
+       and bank 0's demand pipeline puts the upper left at about 95% while
+       the average reads 67%.
+     - The regions are budgeted unit by unit from the synthesized unit
+       areas, none planned above about 75%. The fill, miss and register
+       logic keeps a left column of 20.13 um, and the shadow map may
+       extend past the middle towards the exit-table column.
+     - Region table of the specification, section 14.7: planned 75.5%,
+       67.9% and 69.6%, placed in run 16d at 72.2%, 66.7% and 65.6%.
+       Density and congestion pictures of the first placement in the runs
+       record of run 16.
+     - closed
+   * - C3
+     - serious
+     - The plan put only outline, macro placement and density in the
+       derivative's settings. A halo, padding, strap pitch or pin spacing
+       changed in a shared step moves 1.0's cells, so 1.0's database
+       checksum fails, and 1.1's frozen pins and placement with it.
+     - One settings file of the derivative (``flow/compact_settings.tcl``)
+       holds every value that differs from 1.0. The shared scripts take
+       each value by name with 1.0's as the default, and the derivative's
+       make targets alone name the file. ``make release-check`` holds the
+       1.0 and 1.1 databases to the sums of their release records in CI
+       and in ``make signoff``, and its self-test sees it fail on a copy of
+       the 1.0 database with one byte appended.
+     - With the shared scripts changed, ``make route`` rebuilt the 1.0
+       database to 89fd410f...aa43 and ``make eco`` the 1.1 database to
+       895ba2fa...1ac6 (runs record of run 16). ``make release-check`` and
+       ``make release-check-selftest`` pass.
+     - closed
+   * - C4
+     - moderate
+     - A 6 um channel gives 0.41 vertical M5 and M7 tracks a pin (534 pins
+       a data pair, 556 a directory pair), against 0.57 in 1.0's routed
+       8.40 um channels. No width that the plan allows matches 1.0's ratio.
+     - The escape over the macros on M5 to M7 is sized for each width, and
+       the channel width is set from a global route of the whole placed
+       band with no channel overflow, together with the left column that
+       the fill, miss and register logic need.
+     - Channel table of the specification, section 14.7: runs 16a to 16c
+       at 7.344, 6.72 and 6.0 um left no overflowing gcell edge. The
+       channel is 7.344 um (0.50 tracks a pin), and run 16d routed with no
+       router violation.
+     - closed
+   * - C5
+     - moderate
+     - "About 285.5 x 142.6 um (528 rows)" is not a whole number of rows or
+       sites, and rounding up gives 529 rows and a die over the cap.
+     - The outline is stated exactly, rows rounded down under the cap: 535
+       rows, core 288.90 x 144.45 um, die 293.22 x 146.61 um. The die is
+       42,989.0 um2, where the plan states 42,989.6 um2.
+     - Die figures of the floorplan check and of the tcf_compact sign-off
+       run.
+     - closed
+   * - C6
+     - minor
+     - Run 12's 66.25% gives 12,795 um2 of standard cells by the
+       definition of section 8 of the plan, while run 13's record gives
+       12,712.9 um2 for 1.0.
+     - The specification says which cells each figure counts: the layout's
+       reports and the utilisation count tap cells (12,794.5 um2 in run
+       12), and the sign-off command's cell area leaves the 2,798 taps
+       (81.6 um2) out. The region budgets use the first.
+     - Outline derivation of 2.0 in the specification, section 14.7.
+     - closed

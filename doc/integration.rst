@@ -503,3 +503,84 @@ latest path ran from the carry output ``CON`` of a full adder (``FAx1``) to
 its sum output ``SN``, an arc from one output pin to another that the model
 writer leaves out. Synthesis no longer uses cells with such arcs (``FAx1``
 and ``HAxp5``), so no path of the block takes one.
+
+10. Release 2.0 abstract
+========================
+
+Release 2.0 is the function of revision 1.1 on a smaller outline
+(specification, section 14.7). Its ports, registers, clocks, resets, port
+budgets and every rule of sections 1 to 7 are those of 1.0 and 1.1. A chip
+that takes 2.0 replaces every view, the LEF among them, since outline, pins,
+supply straps and the clock tree are new. The views are built by ``make
+compact-handoff`` into ``build/compact/handoff``, with the names and kinds
+of section 9.1, and the LEF and Liberty files are committed under
+``lef/2.0`` and ``lib/2.0``. The figures below come from run 16d and its
+hand-off.
+
+10.1 Outline
+------------
+
+The die is 293.22 x 146.61 um (42,989.0 um2), 2:1, with the core of
+288.90 x 144.45 um at (2.16, 1.08) um, the margins of 1.0. Eight blocks take
+8 x 42,989.0 = 343,912 um2 (0.344 mm2), 41,729 um2 less than 1.0, and with
+the halo of section 8.3 on three sides 8 x 295.22 x 150.61 = 355,709 um2. The
+macro band keeps its order and height, to the right of a logic column of
+20.13 um, with channels of 7.344 um.
+
+10.2 Pins
+---------
+
+Every pin keeps its edge, layer and place in the order of 1.0 along its
+edge. The resolution and fetch pins keep their halves of the top edge, and
+the bottom pins stand under the logic column, now between 0.73 um and
+20.27 um. Each group is spread over its stretch of the new edge in
+proportion to 1.0's places, at 0.096 um or more. The table below is
+generated from the routed 2.0 DEF (``make compact-pin-table``), which also
+writes ``doc/tcf_pins_2.0.csv``.
+
+.. include:: tcf_pins_2.0.rst
+
+10.3 Halo, keep-outs and power
+------------------------------
+
+The abstract blocks M1 to M8 over the whole die and leaves M9 to the supply
+straps, as in section 8.3, and the chip keeps the same 2 um halo on the left,
+top and bottom edges. The M9 supply pins keep 1.0's width, pitch and offset:
+14 ``VDD`` straps from x = 7.16 um to 287.96 um and 13 ``VSS`` straps from
+16.76 um to 275.96 um, 1.6 um wide at a pitch of 21.6 um, from 1.071 um to
+145.539 um in y. A chip mesh of 21.6 um pitch that served 1.0 at a given
+offset serves 2.0 at the same offset. The block's static drop and the
+current of each rail are given by its sign-off run (specification, section
+21.3).
+
+10.4 Clock insertion
+--------------------
+
+The clock tree is built again for 2.0. The table below gives the minimum
+and maximum clock tree paths of the models at the smallest input slew of
+their tables, rising edge, for 2.0 and for 1.1 from the committed models.
+The chip's tree must take the 2.0 figures when it takes the 2.0 views.
+
+=========== ======= ======================== ======================== ========================
+Clock       Pin cap SS (ps), 2.0 (1.1)       TT (ps), 2.0 (1.1)       FF (ps), 2.0 (1.1)
+=========== ======= ======================== ======================== ========================
+``clk``     1.39 fF 297.5 to 374.6           224.2 to 278.5           180.0 to 225.4
+                    (295.2 to 369.3)         (221.4 to 279.7)         (178.9 to 228.8)
+``reg_clk`` 1.52 fF 49.1 to 52.8             36.9 to 39.6             30.0 to 32.2
+                    (50.1 to 53.5)           (37.7 to 40.2)           (30.6 to 32.5)
+=========== ======= ======================== ======================== ========================
+
+10.5 What differs from 1.0
+--------------------------
+
+The list below is what a chip that moves from 1.0 or 1.1 to 2.0 must change.
+
+- The block's outline is 17.28 um narrower and 8.64 um lower, and its LEF,
+  GDS, netlist, SPEF, SDC, Liberty and scan list are new.
+- Every pin moves along its edge. The order is kept, so the chip's escape
+  keeps its order and shrinks with the edge.
+- The M9 straps keep their pitch and offset, and the die holds one ``VSS``
+  strap fewer.
+- The clock insertion delays and the models' port figures are those of
+  the 2.0 hand-off.
+- ``ID`` reads 0x54430101 and ``CHAINED`` exists, as in 1.1.

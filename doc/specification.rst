@@ -1302,6 +1302,214 @@ the M9 pins. The macros' power for the analysis is 8 x 2.0 + 8 x 3.5 + 4 x 1.2
 = 48.8 mW (customer estimates), and the standard cells take the activity of
 the workload run.
 
+14.7 Compact derivative (release 2.0)
+-------------------------------------
+
+Release 2.0 is the function of revision 1.1 (section 20) on a smaller
+outline, for chips that can take a new abstract. Its layout starts again
+from the 1.1 netlist with the block's scripts. Every value in which it
+differs from 1.0 stands in one settings file, ``flow/compact_settings.tcl``,
+which ``make compact`` hands to the layout scripts, and every other value is
+1.0's. Release 1.0 and revision 1.1 keep their own outline and the 66%
+utilisation rule of section 14.1.
+
+**Outline.** The die goal of the derivative is at most 43,000 um2 at 2:1.
+With 1.0's margins (2.16 um at the sides, 1.08 um at the top and bottom) the
+core height is a whole number of 0.27 um rows and the core width twice that,
+so the die follows from the row count as below.
+
+===== ================ ================= ============
+Rows  Core (um)        Die (um)          Die (um2)
+===== ================ ================= ============
+535   288.90 x 144.45  293.22 x 146.61   42,989.0
+536   289.44 x 144.72  293.76 x 146.88   43,147.5
+===== ================ ================= ============
+
+535 rows is the most under the goal. The core holds 5,350 sites of 0.054 um
+a row and measures 41,731.6 um2. The die is 10.8% smaller than 1.0's
+48,205.1 um2, and eight blocks take 41,729 um2 less. The plan states this die as
+42,989.6 um2, a rounding slip of 0.6 um2.
+
+**Which cells each area counts.** Two counts of standard-cell area appear in
+the records. The layout's stage reports and the utilisation of section 14.1
+count every cell of the routed database but filler and decap, taps
+included: 12,794.5 um2 for run 12, which with the macros gives its 66.25%.
+The sign-off command's ``cell_area_um2`` leaves the tap cells out: 12,712.9
+um2 for run 12 and 12,741.0 um2 for run 13c, against 2,798 taps of 0.029 um2
+each (81.6 um2). The region budgets below use the first count, and the
+synthesized unit areas count every flip-flop at the size of its scan twin.
+
+**Utilisation.** At the routed area of revision 1.1 (12,741.0 um2 without
+taps, and about 65 um2 of taps on this core) the derivative stands at
+(12,806 + 18,258) / 41,731.6 = 74.4%. That figure is the derivative's own.
+Its floorplan check holds the placed design between 62% and 76% against a
+goal of 74%, and its die to at most 43,000 um2.
+
+**Regions.** The band keeps its height of 84.216 um and its 2 um halo, so the
+logic above it is 288.90 um wide and 144.45 - 84.216 - 2 = 58.23 um high,
+16,824 um2. The left column beside the band, less the halo, holds
+(left column - 2) x 86.22 um. The synthesized area of each unit comes from
+the 1.1 netlist (``scripts/unit_areas.py``): a register belongs to the unit
+in its name, and a gate to the units of the registers, macros and outputs
+that it feeds, in equal shares. From the scan netlist to the routed layout
+the cell area grew by 13% in 1.0 and 1.1 (taps, port buffers, tree and
+repair), so each region is planned at 1.13 times its units' area. The fill,
+miss and register logic keeps the left column, which must then be at least
+20 um wide to hold it near 75%.
+
+======================== ========= ============================ =========
+Unit                     Area      Region                       Share
+                         (um2)
+======================== ========= ============================ =========
+``tcf_shadow``           5,520.1   upper left, and past the     49.0%
+                                   middle towards the exit
+                                   table
+``tcf_lookup``           1,508.1   above each bank's macros     13.4%
+``tcf_replace``          972.0     upper right                  8.6%
+``tcf_pred_queue``       926.4     upper right                  8.2%
+``tcf_return_stack``     672.2     above the exit table         6.0%
+``tcf_fill``             623.4     left column                  5.5%
+``tcf_miss``             254.0     left column                  2.3%
+``tcf_fetch_out``        216.1     below the fetch pins         1.9%
+bank multiplexers        193.3     above the channels           1.7%
+``tcf_regs``             131.6     left column                  1.2%
+``tcf_exit_table``       108.7     above the exit table         1.0%
+``tcf_chain``            107.7     above the exit table         1.0%
+others                   42.5      left column and pins         0.4%
+all                      11,276.1                               100%
+======================== ========= ============================ =========
+
+The regions are planned as below, with the shadow map split 4,300 um2 in the
+left half of the upper region and 1,220 um2 past the middle. The last column
+is the density of the placement of run 16d (placed cells with taps),
+measured by ``scripts/region_density.py``.
+
+=============== =============== ========= ========== ======== =========
+Region          Box (um, die)   Free      Planned    Planned  Placed,
+                                (um2)     (um2)      density  run 16d
+=============== =============== ========= ========== ======== =========
+left column     2.16 to 20.29,  1,563     1,180      75.5%    72.2%
+                1.08 to 87.30
+upper left      2.16 to 146.61, 8,412     5,711      67.9%    66.7%
+                87.30 to 145.53
+upper right     146.61 to       8,412     5,851      69.6%    65.6%
+                291.06, 87.30
+                to 145.53
+all             18,387          18,387    12,742     69.3%    66.7%
+=============== =============== ========= ========== ======== =========
+
+1.0 placed the same regions of its own outline at 53.9%, 57.9% and 48.5%
+(run 12). No region is planned above about 75%, and the upper left, beside
+bank 0's demand pipeline, stays near the average.
+
+**Macro band and channels.** The 20 macros keep 1.0's order, pairs,
+orientations and stacking, flush with the core's lower edge at 1.104 um
+(section 14.2). The channels and the left column share 288.90 - 217.36 =
+71.54 um, so the left column is 71.54 - 7 x channel. A data pair brings 534
+M4 pins into its channel and a directory pair 556. The vertical tracks of a
+channel are its M5 tracks at 0.048 um and its M7 tracks at 0.064 um, and the
+pins that they cannot carry escape over the macros, where M1 to M4 are
+blocked and M5 to M7 are free but for the supply straps. The table below
+gives the tracks a pin of a data pair's channel, and the global route of
+the first placement of each channel width (runs 16a to 16c, the whole band
+placed and routed globally with all its nets).
+
+======== ========== ========== ============= ============ ==============
+Channel  Left       Tracks a   Escape over   Global-route Placed setup,
+(um)     column     pin, data  the macros,   overflow     SS, ideal
+         (um)       pair       data pair                  clocks
+======== ========== ========== ============= ============ ==============
+8.400    12.74      0.57       228 pins      (left column under 14 um)
+7.344    20.13      0.50       267 pins      0            +56.3 ps
+6.720    24.50      0.46       289 pins      0            -1.2 ps
+6.000    29.54      0.41       316 pins      0            +39.6 ps
+======== ========== ========== ============= ============ ==============
+
+A data pair is 33.44 um wide, so 696 M5 and 522 M7 tracks run over it, of
+which the supply straps take about 6% on M5 and 7% on M7. The escape over
+the macros therefore needs well under half of those tracks at every width
+in the table, and the global route confirms it: none of the three widths
+left an overflowing gcell edge after placement, in the channels or
+elsewhere. The channel is then set by the left column, which must hold the
+fill, miss and register logic at about 75%, so 7.344 um (153 M5 tracks),
+the widest channel that leaves the column at least 20 um. The placed setup
+figures differ by placement noise, not by any trend with the channel: their
+worst paths run from the directories into the D2 word and from the
+resolution pins into D0. The x positions of the pairs follow from the
+channel, measured from the core's left edge.
+
+==== ============================== ================= =================
+Pair Columns                        x (um)            Channel (um)
+==== ============================== ================= =================
+1    bank 0 directories             20.13 to 60.92    36.85 to 44.20
+2    bank 0 data, ways 0 and 1      60.92 to 101.70   77.64 to 84.98
+3    bank 0 data, ways 2 and 3      101.70 to 142.48  118.42 to 125.76
+4    exit table                     142.48 to 166.55  150.84 to 158.19
+5    bank 1 data, ways 0 and 1      166.55 to 207.33  183.27 to 190.61
+6    bank 1 data, ways 2 and 3      207.33 to 248.12  224.05 to 231.40
+7    bank 1 directories             248.12 to 288.90  264.84 to 272.18
+==== ============================== ================= =================
+
+The farthest data channel (pairs 2 and 6) lies 73.2 um from the exit-table
+channel, against 75.3 um in 1.0, so the chain loop's wire is about 4 um
+shorter.
+
+**Pins.** The pins keep 1.0's edges, layers and order. Each port group keeps
+the place that 1.0's pin table gives it along its region, scaled to the
+same region of the new die (``flow/pins.tcl``): the resolution and fetch
+pins by 146.61 / 155.25 along their halves of the top edge, the translator
+pins by 146.61 / 155.25 along the left edge, and the bottom pins by
+20.29 / 30.18 under the left column. Each pin snaps to a track of its layer,
+and crowded pins are pushed apart to 0.096 um (two tracks) in 1.0's order.
+Every edge holds its pins with room to spare, as below, so the chip's
+escape keeps at least one free track between neighbouring pins, as in 1.0.
+
+====== ===== ===== ==================== ================ ===========
+Edge   Layer Pins  Region (um)          Needed at        Share of the
+                                        0.096 um (um)    region
+====== ===== ===== ==================== ================ ===========
+top    M5    107   0 to 146.61 (res)    10.3             7%
+top    M5    66    146.61 to 293.22     6.3              4%
+left   M4    276   0 to 146.61          26.5             18%
+bottom M5    116   0 to 20.29           11.1             55%
+====== ===== ===== ==================== ================ ===========
+
+The 2.0 pin table is generated from the routed 2.0 layout into
+``doc/tcf_pins_2.0.rst`` and ``doc/tcf_pins_2.0.csv``.
+
+**Power grid.** The grid keeps 1.0's layers, widths and pitches (section
+14.6) and its pins on M9, and the macro straps of the M5 layer land on the
+macros' M4 bars as in 1.0. The die is 5.5% narrower and 5.6% lower, so the
+M8 and M9 meshes hold one strap pair fewer each way, while the current is
+that of 1.1 on a core 11% smaller. The static drop of 2.0 is measured by the
+sign-off run of configuration tcf_compact (section 21.3).
+
+**Placement settings from the first placement.** The first placement of the
+derivative (run 16a) kept 1.0's placement settings, a target density of
+0.70, no cell padding and the 2 um macro halo with a hard blockage in each
+channel, and was read before any other value was chosen. Its worst setup
+slack was +56.3 ps with ideal clocks, against +57.8 ps for 1.0, and the
+global route had no overflow. The congestion map peaks at 119% of what
+detailed routing can fill just above the exit table's columns, where the
+address buses of both banks meet the chain logic, and 8.6% of the die stands
+above 100% (3.9% in 1.0). The density map shows the placer already thinning
+the cells there. The settings stay as they are, for the reasons below.
+
+============= ============== ======================================================
+Setting       Value          Reason
+============= ============== ======================================================
+density       0.70           The free area outside the band is 18,387 um2, so the
+                             placed cells stand at 66.7% on average. A higher
+                             target packs the hot spot above the exit table, and a
+                             lower one is under the average and cannot be met.
+cell padding  none           The hot spot is wire demand from the band's buses, not
+                             pin density: the first detailed route of the layout
+                             (run 16a) ended with no violation.
+macro halo    2 um           The halo carries the macros' hold and port buffers'
+                             keep-out of 1.0; the channel blockages stay, since the
+                             channels are too narrow for tapped rows.
+============= ============== ======================================================
+
 15. Timing budgets
 ==================
 
@@ -2012,7 +2220,8 @@ and the whole sign-off run of configuration tcf_eco1 on it, beside those of
 ================================== ===================== =====================
 Figure                             1.0, run 12           1.1, run 13c
 ================================== ===================== =====================
-synthesized cells (sign-off)       73,715                73,933
+synthesized standard cells         73,715                73,933
+(sign-off, macros out)
 registers                          18,146                18,179
 placed cells (sign-off)            90,257                90,489
 standard-cell area                 12,712.9 um2          12,741.0 um2
@@ -2141,3 +2350,44 @@ SS        12 of 12      1 of 12 with the one-edge power-up pulse of the
 The macros have typical timing only, the SDF carries none of the derates of
 the constraints, and the runs use the maximum delays. The wrap run of
 section 20.5 needs the RTL hierarchy and was not run on the netlist.
+
+21. Release 2.0
+===============
+
+21.1 Change
+-----------
+
+Release 2.0 is the compact derivative of section 14.7: the RTL of revision
+1.1 (``rtl/`` with ``eco/rtl.patch``), so ``ID`` reads 0x54430101 and
+``CHAINED`` counts as in section 20, on a die of 293.22 x 146.61 um. Its
+testbench, reference model, macro models and case files are those of 1.1,
+unchanged. Releases 1.0 and 1.1 keep their outline and layout, and their
+databases rebuild to the sums of their release records.
+
+21.2 How the release is built
+-----------------------------
+
+``make compact`` takes the netlist of ``make eco-synth`` and runs the
+block's layout stages in ``build/compact`` with
+``flow/compact_settings.tcl``: floorplan with the derivative's outline,
+band, channels and pins, the power grid and scan swap of 1.0, placement
+with scan stitching, the clock tree, routing, extraction and GDS. The
+settings file holds every value that differs from 1.0, and the make targets
+of 1.0 and 1.1 name no settings file, so their scripts take 1.0's values.
+``make compact-equiv`` proves the routed netlist equal to the 1.1 RTL with
+the hints of the 1.1 synthesis, and ``make compact-handoff`` writes the
+views into ``build/compact/handoff``. The LEF and Liberty files are
+committed under ``lef/2.0`` and ``lib/2.0``, which no pattern of the 1.0 and
+1.1 configurations matches.
+
+Sign-off configuration ``tcf_compact`` holds the derivative to the block's
+limits and to its outline goals (a die of at most 43,000 um2, 2:1). Its RTL,
+testbench and model are the patched copies of ``build/eco1/src``, its
+synthesized netlist is the 1.1 netlist, and its faults plant a removed cell
+and a bypassed scan link in the 2.0 netlists. The block's own scripts run on
+2.0 as on 1.0 and 1.1: the cell-list audit of every netlist and database,
+the scan shift through every chain, the four-state reset check, the SLVT
+share, the floorplan and scan check with the derivative's own targets, the
+pin table against the committed one, the timing models against flat timing,
+and the ``CHAINED`` wrap run with its self-test (``make
+compact-own-checks``).

@@ -80,6 +80,7 @@ Demand lookups per cycle             >= 0.995                          1.000    
 Chained blocks per cycle             >= 0.995                          1.000                   1.000
 Demand hit to fetch address          <= 6 cycles                       5                       5
 Instances                            about 82,000 (estimate)           73,933 synthesized      73,715 synthesized
+                                                                       standard cells          standard cells
 Outline                              2:1, 66%                          310.50 x 155.25 um      310.50 x 155.25 um
                                                                        (2.000:1), 66.31%       (2.000:1), 66.25%
 Die area                             at most 49,556 um2                48,205.1 um2            48,205.1 um2

@@ -40,7 +40,9 @@ for byte, so the layout of the ECO repeats at the fixed thread count.
 =============
 
 Synthesis of the patched RTL, with the block's script and settings, gave
-73,953 cells and 18,179 registers, against 73,735 and 18,146 for 1.0. The
+73,953 cells with the 20 macros (73,933 standard cells, the sign-off
+command's ``synth_cells``) and 18,179 registers, against 73,735 with the
+macros (73,715 standard cells) and 18,146 for 1.0. The
 cone step found 33 registers added and took the 32 read-data registers as
 changed. Their cones hold 325 cells and 358 nets. Synthesis gave another
 structure to 7,072 other registers' cones and three outputs, which the ECO
