@@ -16,6 +16,23 @@ tcf,setup_slack_ns,0.040748
 tcf,synth_cells,73715
 tcf,timed_endpoints,77044
 tcf,wire_length_um,1.00713e+06
+tcf_compact,bench_chained_blocks_per_cycle,1
+tcf_compact,bench_demand_hit_latency_cycles,5
+tcf_compact,bench_demand_lookups_per_cycle,1
+tcf_compact,cell_area_um2,12879.9
+tcf_compact,core_area_um2,41731.6
+tcf_compact,die_area_um2,42989
+tcf_compact,die_aspect_ratio,2
+tcf_compact,excepted_endpoints,352
+tcf_compact,exceptions,14
+tcf_compact,hold_slack_ns,0.008794
+tcf_compact,max_delays_ns,5.952
+tcf_compact,period_ns,0.952
+tcf_compact,power_mw,124.639
+tcf_compact,setup_slack_ns,0.024605
+tcf_compact,synth_cells,73933
+tcf_compact,timed_endpoints,77176
+tcf_compact,wire_length_um,1.06939e+06
 tcf_eco1,bench_chained_blocks_per_cycle,1
 tcf_eco1,bench_demand_hit_latency_cycles,5
 tcf_eco1,bench_demand_lookups_per_cycle,1
