@@ -14,9 +14,20 @@ fast corner, unless the row says otherwise.
 
 ``signoff.csv`` is written by the sign-off command's ``--record``: the rows
 of ``tcf`` from the whole run of run 12, those of ``tcf_eco1`` (revision 1.1)
-from the whole run of run 13c. The record check holds later runs of each
-configuration within 2% of its rows. The pictures are ``layout.png``
-(placed) and ``layout_routed.png`` (routed), made by ``make picture`` and
-``make picture-routed``, of run 12, and ``layout_eco.png``, the routed
-layout of run 13c with the ECO's cells framed, made by ``make eco-picture``
-(``flow/picture_marked.py``).
+from the whole run of run 13c, and those of ``tcf_compact`` (release 2.0)
+from the whole run of run 16d. The record check holds later runs of each
+configuration within 2% of its rows. ``release_databases.sha256`` holds the
+sha256 of the routed databases of releases 1.0 and 1.1, which ``make
+release-check`` compares with the rebuilt ones.
+
+The pictures of 1.0 and 1.1 are ``layout.png`` (placed) and
+``layout_routed.png`` (routed), made by ``make picture`` and ``make
+picture-routed``, of run 12, and ``layout_eco.png``, the routed layout of
+run 13c with the ECO's cells framed, made by ``make eco-picture``
+(``flow/picture_marked.py``). Those of 2.0, from run 16d, are made by ``make
+compact-picture``: ``layout_compact.png`` (placed),
+``layout_compact_congestion.png`` and ``layout_compact_density.png`` (the
+global route's congestion and the cell density of the placement, as heat
+maps over the cells and macros) and ``layout_compact_routed.png`` (routed,
+with the signal wiring drawn faint so that the band, the channels and the
+logic region show).

@@ -19,3 +19,7 @@ run,date UTC,RTL,shadow entries,stage reached,setup WNS ps,setup TNS ps,hold WNS
 15a,2026-12-21 01:34,1.1 RTL of run 13c; bench with the four-edge power-up of the register port,80,"timed gate-level runs of the routed 1.1 netlist (SDF, max delays): TT 11 of 12 (calls fails, finding T2), FF 12 of 12, SS 12 of 12; SS with the one-edge pulse 1 of 12 (finding T1)",+168.9 (TT SDF run; no derates),n/a,+17.5 (TT SDF run; no derates),n/a,n/a,n/a,n/a,n/a,n/a,run15_timed_sim.rst
 15b,2026-12-21 02:00,1.1 RTL of run 13c; bench of 15a with the bank-conflict monitor sampling at the rising edge,80,"timed gate-level runs: TT, FF and SS 12 of 12 each; sign-off of the bench (7 checks) and power and IR drop pass on tcf_eco1",+168.9 (TT SDF run; no derates),n/a,+17.5 (TT SDF run; no derates),n/a,n/a,n/a,n/a,n/a,n/a,run15_timed_sim.rst
 15r,2026-12-21 04:12,2e5ed55 (clean clone; layouts of runs 12 and 13c; bench of 15b),80,"make signoff: tcf SIGNOFF PASS (30 passed), tcf_eco1 SIGNOFF PASS (31 passed), own scripts passing, 89 min",+40.8 (sign-off),0,+9.6 (sign-off),0,0,12741.0,90489,66.31,16.77,run15_timed_sim.rst
+16a,2026-12-21 08:20,1.1 netlist (eco1 synthesis); compact outline; channel 7.344 um; pins along whole edges,80,GDS; floorplan check failed on one pin,+26.2 (flow),0,+9.2 (flow),0,0,12867.9 (flow; taps in),92677 (flow),74.59,15.61,run16_compact.rst
+16b,2026-12-21 08:14,as 16a; channel 6.72 um,80,placement + global route (band trial),-1.2 ideal,n/a,n/a,0,n/a,12231.2 (flow; taps in),n/a,73.06,n/a,run16_compact.rst
+16c,2026-12-21 08:14,as 16a; channel 6.0 um,80,placement + global route (band trial),+39.6 ideal,n/a,n/a,0,n/a,12237.6 (flow; taps in),n/a,73.08,n/a,run16_compact.rst
+16d,2026-12-21 10:10,d227f0e (pins by group; layout of release 2.0); sign-off at d227f0e,80,GDS + hand-off + own checks + whole sign-off of tcf_compact --record: SIGNOFF PASS,+24.6 (sign-off),0,+8.8 (sign-off),0,0,12879.9,91326,74.77,16.23,run16_compact.rst
