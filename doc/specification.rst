@@ -1831,7 +1831,14 @@ measure. Each has a self-test target that must fail on a bad input. The
 table below lists them with the result of the signed-off layout, flow run
 12 (commit d9d4a3b, ``make signoff`` on a clean clone), whose release run at
 commit b86942e gave the same results. Revision 1.1 runs the same scripts on
-its own layout (section 20).
+its own layout (section 20), and release 2.0 on its own layout with its own
+floorplan targets (section 21). Since release 2.0, ``release-check`` holds
+the routed databases of 1.0 and 1.1 to the sha256 of their release records,
+and its self-test must fail on a copy of the 1.0 database with one byte
+appended. Two report scripts serve the floorplan derivation and check
+nothing: ``scripts/unit_areas.py`` gives the cell area of each unit of a
+flat netlist, and ``scripts/region_density.py`` the cell density of given
+regions of a DEF.
 
 ================================ ====================== ==========================
 Check                            Target                 Result, run 12
@@ -2391,3 +2398,57 @@ share, the floorplan and scan check with the derivative's own targets, the
 pin table against the committed one, the timing models against flat timing,
 and the ``CHAINED`` wrap run with its self-test (``make
 compact-own-checks``).
+
+21.3 Figures
+------------
+
+The figures of release 2.0 below come from run 16d and its whole sign-off
+run (runs record of run 16), beside those of 1.0 (run 12) and 1.1 (run 13c).
+The region densities are those of section 14.7, measured on the routed DEF
+of each layout by ``scripts/region_density.py``.
+
+================================== ================ ================ ================
+Figure                             1.0, run 12      1.1, run 13c     2.0, run 16d
+================================== ================ ================ ================
+die                                310.50 x 155.25  310.50 x 155.25  293.22 x 146.61
+                                   um, 48,205.1 um2 um, 48,205.1 um2 um, 42,989.0 um2
+core                               306.18 x 153.09  306.18 x 153.09  288.90 x 144.45
+                                   um, 46,873.1 um2 um, 46,873.1 um2 um, 41,731.6 um2
+left column, channels              30.02, 8.400 um  30.02, 8.400 um  20.13, 7.344 um
+utilisation, routed                66.25%           66.31%           74.77%
+density, left column (routed)      57.0%            58.1%            77.2%
+density, upper left (routed)       61.0%            61.0%            71.0%
+density, upper right (routed)      50.5%            50.5%            68.5%
+synthesized standard cells         73,715           73,933           73,933
+placed cells (sign-off)            90,257           90,489           91,326
+standard-cell area (sign-off)      12,712.9 um2     12,741.0 um2     12,879.9 um2
+wire length                        1,007,134 um     1,012,265 um     1,069,389 um
+setup, func, SS                    +40.7 ps         +40.8 ps         +24.6 ps
+setup, shift, SS                   +230.4 ps        +171.5 ps        +257.7 ps
+hold, FF, both modes               +9.7 ps          +9.6 ps          +8.8 ps
+power, workload run, SS            124.0 mW         124.1 mW         124.6 mW
+IR drop, VDD and VSS               1.734%, 1.419%   1.734%, 1.419%   1.784%, 1.762%
+SLVT share                         16.78%           16.77%           16.23%
+port-register skew, clock-pin      19.6 ps, 34.3 ps 19.5 ps, 34.8 ps 33.8 ps, 41.3 ps
+slew
+router violations, DRC, LVS        0, 0, pass       0, 0, pass       0, 0, pass
+================================== ================ ================ ================
+
+The die is 10.8% smaller than 1.0's, and a chip of eight blocks saves
+41,729 um2. The routed wire is 5.6% longer than 1.1's, and the global route
+of the placement 4.6% longer than 1.0's (1,152,724 um against 1,102,364
+um). Where the extra wire lies was not analysed. The worst setup path runs from a
+bank 0 directory to the D2 word, as in the placements of run 16, and its
+slack is 16.2 ps below 1.1's. The drop on ``VSS`` rose most, since the
+narrower die holds 13 ``VSS`` straps on M9 where 1.0 holds 14, and the worst
+point lies at the exit table's macros in the middle of the band.
+
+21.4 Hand-off views
+-------------------
+
+``make compact-handoff`` writes the views of release 2.0, with the names and
+kinds of the integration notes, section 9.1, into
+``build/compact/handoff``, and its manifest gives their sizes and sums. The
+LEF and Liberty files are committed under ``lef/2.0`` and ``lib/2.0``, and the
+pin table under ``doc/tcf_pins_2.0.rst`` and ``doc/tcf_pins_2.0.csv``. The
+integration notes, section 10, give the abstract and what differs from 1.0.

@@ -6,32 +6,40 @@ to the host address of its translation, follows predicted links between
 translations one block a cycle ahead of the back end, and sends the host
 instruction cache one fetch address a cycle. It is hardened flat on ASAP7 at
 1.05 GHz under the yield-approved cell list, with 80 shadow-map entries,
-about 74,000 synthesized instances and 20 SRAM macros, on a die of
-310.50 x 155.25 um that a chip pays eight times. The specification is in
+about 74,000 synthesized instances and 20 SRAM macros, on a die that a chip
+pays eight times: 310.50 x 155.25 um for releases 1.0 and 1.1, and
+293.22 x 146.61 um for the compact derivative 2.0. The specification is in
 [doc/specification.rst](doc/specification.rst), the behaviour at the ports
 and registers in [doc/interface.rst](doc/interface.rst), the integration notes
 in [doc/integration.rst](doc/integration.rst) and the review record in
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/layout_routed.png" alt="Routed layout, run 12" width="640">
+<img src="runs/layout_compact_routed.png" alt="Routed layout of 2.0, run 16d" width="640">
 
-Run 12 after routing, the layout of release 1.0: the macro band along the
-bottom edge (bank 0's directories and data, the exit table, bank 1's data and
-directories), the logic above it, resolution and fetch pins on the top edge,
-translator pins on the left and the register port at the bottom left. The
-placed layout is in [runs/layout.png](runs/layout.png), and the routed
-layout of revision 1.1 with its ECO's cells marked in
-[runs/layout_eco.png](runs/layout_eco.png).
+Run 16d after routing, the layout of the compact derivative 2.0, with the
+signal wiring drawn faint: the macro band along the bottom edge (bank 0's
+directories and data, the exit table, bank 1's data and directories) with
+its seven channels, the logic above it and in the column at its left,
+resolution and fetch pins on the top edge, translator pins on the left and
+the register port at the bottom left. The layouts of 1.0 are in
+[runs/layout.png](runs/layout.png) (placed) and
+[runs/layout_routed.png](runs/layout_routed.png) (routed), that of 1.1 with
+its ECO's cells marked in [runs/layout_eco.png](runs/layout_eco.png), and the
+placement, congestion and density pictures of 2.0 in
+[runs/layout_compact.png](runs/layout_compact.png),
+[runs/layout_compact_congestion.png](runs/layout_compact_congestion.png) and
+[runs/layout_compact_density.png](runs/layout_compact_density.png).
 
 ## Revisions
 
-Two revisions exist. Each is named by the commit that released it; a clone
-carries no tags.
+Three revisions exist. Each is named by the commit that released it or, for
+2.0, by the commits of its layout and record; a clone carries no tags.
 
 | revision | what it is | layout | commit | status |
 |---|---|---|---|---|
 | 1.0 | the block as specified; `ID` reads 0x54430100 | run 12, `make route` | a09dbcb | signed off and released ([runs/release_1.0.rst](runs/release_1.0.rst)) |
 | 1.1 | 1.0 with the counter `CHAINED` at 0x020 (blocks transferred with `fetch_source` 0 or 3) and `ID` 0x54430101, made as a functional ECO on the routed 1.0 database | run 13c, `make eco` | fb2e9ee | signed off and released ([runs/release_1.1.rst](runs/release_1.1.rst)) |
+| 2.0 | the function of 1.1 on a die of 293.22 x 146.61 um (42,989.0 um2, 10.8% less than 1.0), a new layout of the 1.1 netlist | run 16d, `make compact` | layout of d227f0e, figures recorded at dbc4d1e | SIGNOFF PASS in its whole run (run 16d); the release run from a clean clone is open (see Status) |
 
 Revision 1.1 changes nothing else: ports, pins, outline, the LEF abstract,
 every other register and every behaviour at the ports are those of 1.0. Its
@@ -43,6 +51,15 @@ repair buffers, removes 155 dead gates, and moves or resizes no cell of 1.0
 (specification, section 20; run record
 [runs/run13_eco.rst](runs/run13_eco.rst)).
 
+Release 2.0 keeps the function, testbench and port budgets of 1.1 and
+changes outline, pins, power straps, clock tree and every hand-off view, so
+a chip takes its own abstract ([lef/2.0](lef/2.0), [lib/2.0](lib/2.0),
+integration notes, section 10). Every value of its layout that differs from
+1.0 stands in [flow/compact_settings.tcl](flow/compact_settings.tcl), which
+only the derivative's make targets hand to the shared layout scripts, so
+that 1.0 and 1.1 rebuild to the databases of their release records
+(specification, sections 14.7 and 21; run record
+[runs/run16_compact.rst](runs/run16_compact.rst)).
 
 ## Targets and results
 
@@ -53,34 +70,42 @@ figures come from run 13c, the ECO on that database, and the release run of
 configuration tcf_eco1 on a clean clone of commit 39952ad
 ([runs/run13_eco.rst](runs/run13_eco.rst),
 [runs/release_1.1.rst](runs/release_1.1.rst)), whose figures equal those of
-the recording run. A row names another
-source where it has one. Timing and power figures that involve the macros
-rest on their typical-only views and on estimates, and are estimates there.
+the recording run. The 2.0 figures come from run 16d, the layout of commit
+d227f0e, and the whole sign-off run of configuration tcf_compact on it with
+`--record` ([runs/run16_compact.rst](runs/run16_compact.rst)). A row names
+another source where it has one. Timing and power figures that involve the
+macros rest on their typical-only views and on estimates, and are estimates
+there.
 
-| target | specification | 1.0 (run 12) | 1.1 (run 13c) |
-|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 952 ps, slack >= 0 | +40.7 ps (func), +230.4 ps (shift) | +40.8 ps (func), +171.5 ps (shift) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | +9.7 ps (both modes) | +9.6 ps (both modes) |
-| register port | 5.0 ns, 2.5 ns budget | met in both modes | met in both modes |
-| demand lookups per cycle | >= 0.995 | 1.000 | 1.000 |
-| chained blocks per cycle | >= 0.995 | 1.000 (workload); 1.000 net of same-bank lookups (calls) | 1.000 (workload) |
-| demand hit to fetch address | <= 6 cycles | 5 | 5 |
-| shadow search with payload | one cycle | one cycle (RTL), met at SS | unchanged |
-| instances | about 82,000 (estimate) | 73,715 synthesized at 80 shadow entries | 73,933 synthesized (the patched RTL); 90,489 placed |
-| outline | 2:1, 66% at RTL freeze | core 306.18 x 153.09 um, die 310.50 x 155.25 um (48,205.1 um2, 2.000:1), 66.25% routed | the same outline, 66.31% routed |
-| SLVT share | <= 32% of instances | 16.78% (`make slvt`) | 16.77% (`make eco-slvt`) |
-| signal layers | M1 to M7, M8 and M9 for power | nothing above M7 | nothing above M7 |
-| static IR drop | <= 3% per rail | VDD 1.73%, VSS 1.42% | VDD 1.73%, VSS 1.42% |
-| power at SS, workload run | (none) | 124.0 mW: macros 108.3, clock 3.1, leakage 4.0 | 124.1 mW: macros 108.3, clock 3.1, leakage 4.0 |
-| clock | (none) | port-register skew 19.6 ps, clock-pin slew 34.3 ps | port-register skew 19.5 ps, clock-pin slew 34.8 ps |
-| wire length | (none) | 1,007,134 um | 1,012,265 um |
-| removed cells | none in any netlist or database | none (`make audit`) | none (`make eco-audit`) |
-| DRC | no class beyond a stock block's | none | none |
-| LVS | clean | passes | passes |
-| mutants | 85% and 70% | 96.7% and 95.0% | 96.7% and 95.0% |
-| coverage | 90% lines and branches | 99.7% lines, 98.9% branches | 99.7% lines, 98.9% branches |
-| timing model | (hand-off) | 2,056 figures at SS and FF within tolerance | 2,056 figures at SS and FF within tolerance |
-| frozen 1.0 layout (1.1 only) | ports, pins, pin order, outline, placement, clock tree kept | (none) | kept; 387 cells added, 155 removed, 0 resized, 0 moved, 946 nets rerouted |
+| target | specification | 1.0 (run 12) | 1.1 (run 13c) | 2.0 (run 16d) |
+|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 952 ps, slack >= 0 | +40.7 ps (func), +230.4 ps (shift) | +40.8 ps (func), +171.5 ps (shift) | +24.6 ps (func), +257.7 ps (shift) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | +9.7 ps (both modes) | +9.6 ps (both modes) | +8.8 ps (both modes) |
+| register port | 5.0 ns, 2.5 ns budget | met in both modes | met in both modes | met in both modes |
+| demand lookups per cycle | >= 0.995 | 1.000 | 1.000 | 1.000 |
+| chained blocks per cycle | >= 0.995 | 1.000 (workload); 1.000 net of same-bank lookups (calls) | 1.000 (workload) | 1.000 (workload) |
+| demand hit to fetch address | <= 6 cycles | 5 | 5 | 5 |
+| shadow search with payload | one cycle | one cycle (RTL), met at SS | unchanged | unchanged |
+| instances | about 82,000 (estimate) | 73,715 synthesized standard cells (73,735 with the macros) at 80 shadow entries | 73,933 synthesized standard cells (73,953 with the macros); 90,489 placed | the 1.1 netlist; 91,326 placed |
+| outline | 2:1; 66% at RTL freeze (1.0, 1.1); die at most 43,000 um2 (2.0) | core 306.18 x 153.09 um, die 310.50 x 155.25 um (48,205.1 um2, 2.000:1), 66.25% routed | the same outline, 66.31% routed | core 288.90 x 144.45 um, die 293.22 x 146.61 um (42,989.0 um2, 2.000:1), 74.77% routed |
+| cell density by region, routed (left column, upper left, upper right) | (none) | 57.0%, 61.0%, 50.5% | 58.1%, 61.0%, 50.5% | 77.2%, 71.0%, 68.5% |
+| SLVT share | <= 32% of instances | 16.78% (`make slvt`) | 16.77% (`make eco-slvt`) | 16.23% (`make compact-slvt`) |
+| signal layers | M1 to M7, M8 and M9 for power | nothing above M7 | nothing above M7 | nothing above M7 |
+| static IR drop | <= 3% per rail | VDD 1.73%, VSS 1.42% | VDD 1.73%, VSS 1.42% | VDD 1.78%, VSS 1.76% |
+| power at SS, workload run | (none) | 124.0 mW: macros 108.3, clock 3.1, leakage 4.0 | 124.1 mW: macros 108.3, clock 3.1, leakage 4.0 | 124.6 mW: macros 108.3, clock 3.2, leakage 4.0 |
+| clock | (none) | port-register skew 19.6 ps, clock-pin slew 34.3 ps | port-register skew 19.5 ps, clock-pin slew 34.8 ps | port-register skew 33.8 ps, clock-pin slew 41.3 ps |
+| wire length | (none) | 1,007,134 um | 1,012,265 um | 1,069,389 um |
+| removed cells | none in any netlist or database | none (`make audit`) | none (`make eco-audit`) | none (`make compact-audit`) |
+| DRC | no class beyond a stock block's | none | none | none |
+| LVS | clean | passes | passes | passes |
+| mutants | 85% and 70% | 96.7% and 95.0% | 96.7% and 95.0% | 96.7% and 95.0% |
+| coverage | 90% lines and branches | 99.7% lines, 98.9% branches | 99.7% lines, 98.9% branches | 99.5% lines, 98.7% branches (the bench of run 14) |
+| timing model | (hand-off) | 2,056 figures at SS and FF within tolerance | 2,056 figures at SS and FF within tolerance | 2,056 figures at SS and FF within tolerance |
+| frozen 1.0 layout (1.1 only) | ports, pins, pin order, outline, placement, clock tree kept | (none) | kept; 387 cells added, 155 removed, 0 resized, 0 moved, 946 nets rerouted | (none: a new layout) |
+| released databases (2.0 job) | 1.0 and 1.1 rebuild bit for bit | 89fd410f...aa43 rebuilt (`make release-check`) | 895ba2fa...1ac6 rebuilt | (none) |
+
+The die of 2.0 is 10.8% smaller than that of 1.0, so a chip of eight blocks
+takes 41,729 um2 less.
 
 ## Status
 
@@ -119,12 +144,31 @@ beside the clone). The first timed gate-level runs of the 1.1 netlist
 testbench that a netlist with delays does not meet (finding T2, fixed in
 the 1.1 testbench). All 12 runs now pass at SS, TT and FF (run 15b).
 
+Release 2.0 is **not yet released**. Its layout (run 16d) met the die goal
+with the first outline tried: 293.22 x 146.61 um, 42,989.0 um2, 2:1, 535
+rows. `signoff run signoff/tcf_compact.toml --record` on it gave SIGNOFF
+PASS (30 checks passed; frozen, antenna, levels and record not applicable),
+and every own script of the derivative passed on it: audit, scan shift,
+four-state reset check, SLVT share, floorplan and scan check with its own
+targets and its self-test on 1.0's die, pin table, timing models and the
+equivalence proof against the 1.1 RTL. With the shared layout scripts
+changed, `make route` and `make eco` rebuilt the 1.0 and 1.1 databases to
+the sums of their release records, and CI now holds them there
+(`make release-check`). A run of `.ci/run` on a clean clone of commit
+d227f0e passed its 20 steps in 44.5 min, building 2.0 to a database equal
+byte for byte to run 16d's. The release run, `make signoff` on a clean
+clone with all three configurations and `--release` for tcf_compact, was
+started on commit dbc4d1e and has not ended at this commit; its record will
+be runs/release_2.0.rst.
+
 Closed: the RTL at full size with its testbench, reference model and Murphi
 models; every review finding (R1 to R15, S1 to S6, M1, B1 to B3, N1, E1 to
 E5, T1, T2); the 2:1 die; the flow from synthesis to GDS with scan; timing
 in both modes at every corner; power, IR drop, DRC and LVS; equivalence; the
 hand-off views with their checks; revision 1.1 as an ECO with its frozen
-layout, own checks and equivalence proof. The pin table of the integration
+layout, own checks and equivalence proof; the 2.0 layout on its 42,989.0
+um2 die with its settings file, own checks, hand-off views, equivalence
+proof and whole sign-off run, and findings C1 to C6. The pin table of the integration
 notes had been written from run 11's layout; it was written again from the
 released layout of run 12, which 1.1 keeps.
 
@@ -146,6 +190,12 @@ Open or not run:
 - The DRC deck ran on 103 of the die's 512 windows, as sign-off draws them;
   a second draw (`--seed 2`) passed on each revision's layout.
 - The macros have typical-only timing views and estimated power.
+- The timed gate-level runs were not run on the 2.0 netlist.
+- Section 1 of the integration notes gives clock insertion delays of 1.0
+  (323.9 to 406.5 ps at SS for `clk`) that the committed 1.0 models do not
+  hold (294.9 to 368.0 ps for a rising edge); section 10 gives those of 2.0
+  and 1.1 from their models. The 1.0 figures were not corrected in this
+  job.
 
 ## Building and testing
 
@@ -161,11 +211,17 @@ step that each one runs. The test command is `make test`.
 | `make synth` | synthesis of the RTL with the approved cell list |
 | `make route` | floorplan, placement, scan, clock tree, routing and GDS |
 | `make handoff` | the hand-off views below, of 1.0 and of 1.1, each from its routed database |
-| `make signoff` | `make route`, `make eco` and the hand-off views of both revisions, the own scripts on each, then the whole `signoff` run of each configuration (`signoff/tcf.toml`, `signoff/tcf_eco1.toml`) side by side; passes only on SIGNOFF PASS for both with every own script passing |
+| `make signoff` | `make route`, `make eco` and `make compact` with the hand-off views of each, the own scripts on each and the release-database check, then the whole `signoff` run of each configuration (`signoff/tcf.toml`, `signoff/tcf_eco1.toml`, `signoff/tcf_compact.toml`), as many side by side as `SIGNOFF_GROUPS` says; passes only on SIGNOFF PASS for all three with every own script passing |
 | `make eco` | revision 1.1: the patched sources, their synthesis, and the ECO on the routed 1.0 database to GDS |
 | `make eco-test` | `signoff` lock, design and bench of revision 1.1 |
 | `make eco-own-checks` | the own scripts on the 1.1 layout: audit, scan shift, four-state reset check, SLVT share, floorplan and scan check, pin table, timing models, and the wrap run of `CHAINED` with its self-test |
 | `make eco-wrap` | the 1.1 workload run with `CHAINED` loaded 16 below its top, read through its wrap (RTL only) |
+| `make compact` | release 2.0: the 1.1 netlist laid out on the compact outline to GDS, in `build/compact`, with `flow/compact_settings.tcl` |
+| `make compact-handoff` | the hand-off views of 2.0 in `build/compact/handoff` |
+| `make compact-own-checks` | the own scripts on the 2.0 layout: audit, scan shift, four-state reset check, SLVT share, floorplan and scan check, pin table, timing models and the wrap run |
+| `make compact-early`, `make compact-equiv` | `signoff --early` on the placed 2.0 DEF, and the equivalence proof of the routed 2.0 netlist against the 1.1 RTL |
+| `make compact-picture` | the placed, congestion, density and routed pictures of 2.0 |
+| `make release-check` | the rebuilt 1.0 and 1.1 databases against the sums of their release records, with `release-check-selftest` |
 | `make eco-timed-sim` | the 1.1 testbench on the routed 1.1 netlist with SDF delays at SS, TT and FF: the workload run, or every run with `TIMED_RUNS=all` (outside CI) |
 | `make eco-equiv` | equivalence of the 1.1 netlist with the patched RTL |
 | `make eco-nets` | the nets whose wiring the ECO changed, by cause |
@@ -181,17 +237,24 @@ CI (`.ci/run`) runs the test command, the flow through GDS, `make early`, the
 floorplan check, the own checks and their self-tests, the audit and the
 equivalence proof, then `make eco`, the 1.1 bench (`make eco-test`), the own
 checks on the 1.1 layout, the wrap run of `CHAINED` with its self-test and
-the 1.1 equivalence proof, from a clean clone. `build/` holds every result
+the 1.1 equivalence proof, the check of the 1.0 and 1.1 databases against
+their release records with its self-test, then `make compact` through GDS,
+`make compact-early`, the 2.0 floorplan check and its self-test, the 2.0
+audit and SLVT share and the 2.0 equivalence proof, from a clean clone.
+`build/` holds every result
 and is never committed. Run records are in [runs/](runs/).
 
 ## Hand-off
 
 `make handoff` writes the views of 1.0 below to `build/handoff/`, and those
-of 1.1 with the same names to `build/eco1/handoff/`, each with their sizes
-and checksums in `manifest.txt`. The abstract and the timing models are
-committed as well, and sign-off's rebuilt check holds them equal to the ones
-built from each layout. The 1.1 abstract is the 1.0 one, since ports, pins
-and outline are frozen, and its timing models are in [lib/1.1/](lib/1.1/).
+of 1.1 with the same names to `build/eco1/handoff/`; `make compact-handoff`
+writes those of 2.0 to `build/compact/handoff/`. Each folder lists the sizes
+and checksums of its views in `manifest.txt`. The abstract and the timing
+models are committed as well, and sign-off's rebuilt check holds them equal
+to the ones built from each layout. The 1.1 abstract is the 1.0 one, since
+ports, pins and outline are frozen, and its timing models are in
+[lib/1.1/](lib/1.1/). 2.0 has an abstract, timing models and a pin table of
+its own.
 
 | view | file | committed |
 |---|---|---|
@@ -199,8 +262,8 @@ and outline are frozen, and its timing models are in [lib/1.1/](lib/1.1/).
 | netlist, with and without physical cells | `build/handoff/netlist/tcf_physical.v`, `tcf.v` | no |
 | SPEF, SS, TT and FF | `build/handoff/spef/tcf_{SS,TT,FF}.spef` | no |
 | SDC, func and shift | `build/handoff/sdc/tcf_{func,shift}.sdc` | no |
-| LEF abstract | [lef/tcf.lef](lef/tcf.lef) | yes |
-| Liberty, SS, TT and FF, functional mode | [lib/](lib/) `tcf_{SS,TT,FF}.lib`, and [lib/1.1/](lib/1.1/) for 1.1 | yes |
+| LEF abstract | [lef/tcf.lef](lef/tcf.lef) (1.0 and 1.1), [lef/2.0/tcf.lef](lef/2.0/tcf.lef) | yes |
+| Liberty, SS, TT and FF, functional mode | [lib/](lib/) `tcf_{SS,TT,FF}.lib`, [lib/1.1/](lib/1.1/) for 1.1, [lib/2.0/](lib/2.0/) for 2.0 | yes |
 | scan chains | `build/handoff/scan/tcf_scan.txt` | no |
 | cell-list audit | `build/handoff/audit/audit.txt` | no |
-| pin table | [doc/tcf_pins.rst](doc/tcf_pins.rst) | yes |
+| pin table | [doc/tcf_pins.rst](doc/tcf_pins.rst) (1.0 and 1.1), [doc/tcf_pins_2.0.rst](doc/tcf_pins_2.0.rst) | yes |
