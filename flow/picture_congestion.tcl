@@ -5,8 +5,7 @@
 # Heat maps and display controls exist only in the GUI, so make runs this
 # script with -gui on an offscreen display.
 
-source [file join [file dirname [info script]] lef.tcl]
-read_def $::env(PICTURE_DEF)
+source [file join [file dirname [info script]] picture_view.tcl]
 
 # -----------------------------------------------------------------------------
 # Global route
@@ -18,15 +17,6 @@ global_route -allow_congestion
 # -----------------------------------------------------------------------------
 # View
 # -----------------------------------------------------------------------------
-# Die and a 3 um margin
-set block  [ord::get_db_block]
-set micron [expr {double([$block getDefUnits])}]
-set die    [$block getDieArea]
-set margin 3.0
-set area [list \
-  [expr {[$die xMin] / $micron - $margin}] [expr {[$die yMin] / $micron - $margin}] \
-  [expr {[$die xMax] / $micron + $margin}] [expr {[$die yMax] / $micron + $margin}]]
-
 # Supply wires hide the cells, so the pictures leave them out.
 gui::set_display_controls "Nets/Power"  visible false
 gui::set_display_controls "Nets/Ground" visible false

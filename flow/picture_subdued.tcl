@@ -5,21 +5,11 @@
 # Layer colours are display controls of the GUI, so make runs this script
 # with -gui on an offscreen display.
 
-source [file join [file dirname [info script]] lef.tcl]
-read_def $::env(PICTURE_DEF)
+source [file join [file dirname [info script]] picture_view.tcl]
 
 # -----------------------------------------------------------------------------
 # View
 # -----------------------------------------------------------------------------
-# Die and a 3 um margin
-set block  [ord::get_db_block]
-set micron [expr {double([$block getDefUnits])}]
-set die    [$block getDieArea]
-set margin 3.0
-set area [list \
-  [expr {[$die xMin] / $micron - $margin}] [expr {[$die yMin] / $micron - $margin}] \
-  [expr {[$die xMax] / $micron + $margin}] [expr {[$die yMax] / $micron + $margin}]]
-
 # Supply wires and filler hide the cells and the empty channels.
 gui::set_display_controls "Nets/Power"  visible false
 gui::set_display_controls "Nets/Ground" visible false

@@ -8,28 +8,13 @@ import re
 import sys
 from collections import defaultdict
 
+from lef_sizes import read_sizes
+
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 REGISTER = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
 INSTANCE = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.([A-Za-z0-9_]+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)\s*\)")
 NET = re.compile(r"\\\S+|[^{},\s]+")
-
-
-# =============================================================================
-# Library
-# =============================================================================
-
-def read_sizes(lef_files):
-    sizes = {}
-    for path in lef_files:
-        macro = None
-        for line in open(path, errors="replace"):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE":
-                sizes[macro] = float(words[1]) * float(words[3])
-    return sizes
 
 
 # =============================================================================
@@ -115,7 +100,7 @@ def main():
     parser.add_argument("netlist")
     args = parser.parse_args()
 
-    sizes = read_sizes(args.lef)
+    sizes = {name: width * height for name, (width, height) in read_sizes(args.lef).items()}
     if args.scan_twin:
         for name in list(sizes):
             match = re.match(r"^DFF([HL])QNx([0-9])_ASAP7_75t_(R|L|SL)$", name)
