@@ -1340,8 +1340,8 @@ each (81.6 um2). The region budgets below use the first count, and the
 synthesized unit areas count every flip-flop at the size of its scan twin.
 
 **Utilisation.** At the routed area of revision 1.1 (12,741.0 um2 without
-taps, and about 65 um2 of taps on this core) the derivative stands at
-(12,806 + 18,258) / 41,731.6 = 74.4%. That figure is the derivative's own.
+taps, and 66 um2 for the 2,273 taps of this core) the derivative stands at
+(12,807 + 18,258) / 41,731.6 = 74.4%. That figure is the derivative's own.
 Its floorplan check holds the placed design between 62% and 76% against a
 goal of 74%, and its die to at most 43,000 um2.
 
@@ -1479,9 +1479,9 @@ The 2.0 pin table is generated from the routed 2.0 layout into
 
 **Power grid.** The grid keeps 1.0's layers, widths and pitches (section
 14.6) and its pins on M9, and the macro straps of the M5 layer land on the
-macros' M4 bars as in 1.0. The die is 5.5% narrower and 5.6% lower, so the
-M8 and M9 meshes hold one strap pair fewer each way, while the current is
-that of 1.1 on a core 11% smaller. The static drop of 2.0 is measured by the
+macros' M4 bars as in 1.0. The die is 5.6% narrower and 5.6% lower, so the
+M9 mesh holds 14 ``VDD`` and 13 ``VSS`` straps where 1.0 holds 14 of each,
+while the current is that of 1.1 on a core 11% smaller. The static drop of 2.0 is measured by the
 sign-off run of configuration tcf_compact (section 21.3).
 
 **Placement settings from the first placement.** The first placement of the
@@ -1505,9 +1505,10 @@ density       0.70           The free area outside the band is 18,387 um2, so th
 cell padding  none           The hot spot is wire demand from the band's buses, not
                              pin density: the first detailed route of the layout
                              (run 16a) ended with no violation.
-macro halo    2 um           The halo carries the macros' hold and port buffers'
-                             keep-out of 1.0; the channel blockages stay, since the
-                             channels are too narrow for tapped rows.
+macro halo    2 um           The halo keeps cells off the band's edges, where the
+                             channel wires turn up into the logic, and the first
+                             route ended clean with it. The channel blockages stay,
+                             since the channels are too narrow for tapped rows.
 ============= ============== ======================================================
 
 15. Timing budgets
