@@ -21,7 +21,7 @@ COMPACT_CHECKS := compact-audit compact-scan-shift compact-xcheck compact-slvt c
                   compact-pin-check compact-timing-model-check compact-wrap
 
 .PHONY: compact compact-place compact-handoff compact-commit-views compact-pin-table compact-picture \
-        compact-early compact-equiv compact-floorplan-check-selftest compact-own-checks $(COMPACT_CHECKS)
+        compact-timed-sim compact-early compact-equiv compact-floorplan-check-selftest compact-own-checks $(COMPACT_CHECKS)
 
 # =============================================================================
 # Layout
@@ -90,6 +90,11 @@ compact-commit-views: compact-handoff
 	mkdir -p lef/2.0 lib/2.0
 	cp $(COMPACT_DIR)/handoff/lef/tcf.lef lef/2.0/
 	cp $(COMPACT_DIR)/handoff/lib/tcf_SS.lib $(COMPACT_DIR)/handoff/lib/tcf_TT.lib $(COMPACT_DIR)/handoff/lib/tcf_FF.lib lib/2.0/
+
+# The 1.1 bench on the routed 2.0 netlist with SDF delays at TT, FF and SS,
+# as eco-timed-sim runs it on 1.1
+compact-timed-sim:
+	$(MAKE) --no-print-directory TIMED_HANDOFF=$(COMPACT_DIR)/handoff TIMED_DIR=$(COMPACT_DIR)/timed eco-timed-sim
 
 # =============================================================================
 # Sign-off before routing, and equivalence

@@ -7,8 +7,9 @@ include tools/timed_sim.mk
 STA               ?= sta
 TIMED_DIR          = $(ECO_DIR)/timed
 TIMED_CORNERS     ?= TT FF SS
-TIMED_NETLIST      = $(ECO_DIR)/handoff/netlist/tcf.v
-TIMED_SDC          = $(ECO_DIR)/handoff/sdc/tcf_func.sdc
+TIMED_HANDOFF      = $(ECO_DIR)/handoff
+TIMED_NETLIST      = $(TIMED_HANDOFF)/netlist/tcf.v
+TIMED_SDC          = $(TIMED_HANDOFF)/sdc/tcf_func.sdc
 TIMED_FILES        = $(TIMED_DIR)/sources/files.f
 TIMED_SUMMARY      = $(TIMED_DIR)/summary.txt
 
@@ -34,7 +35,7 @@ corner_liberty = $(foreach vt,$(CELL_VTS),$(foreach family,$(CELL_FAMILIES),$(ca
 # =============================================================================
 
 eco-timed-sim-sources:
-	@test -s $(TIMED_NETLIST) || { echo "eco-timed-sim: FAIL, no 1.1 netlist; run make eco-handoff"; exit 1; }
+	@test -s $(TIMED_NETLIST) || { echo "eco-timed-sim: FAIL, no netlist in $(TIMED_HANDOFF); run its hand-off"; exit 1; }
 	rm -rf $(TIMED_DIR)/sources
 	$(PYTHON) scripts/timed_sim_sources.py --netlist $(TIMED_NETLIST) --cells-dir $(PLATFORM_DIR)/verilog/stdcell \
 	  --input-delay-ns $(TIMED_INPUT_DELAY) --out $(TIMED_DIR)/sources
@@ -48,7 +49,7 @@ eco-timed-sim-sdf:
 	mkdir -p $(TIMED_DIR)/sdf
 	@status=0; \
 	for corner in $(TIMED_CORNERS); do \
-	  test -s $(ECO_DIR)/handoff/spef/tcf_$$corner.spef || { echo "eco-timed-sim: FAIL, no $$corner SPEF"; exit 1; }; \
+	  test -s $(TIMED_HANDOFF)/spef/tcf_$$corner.spef || { echo "eco-timed-sim: FAIL, no $$corner SPEF"; exit 1; }; \
 	done; \
 	for corner in $(TIMED_CORNERS); do \
 	  case $$corner in \
@@ -57,7 +58,7 @@ eco-timed-sim-sdf:
 	    FF) libs="$(call corner_liberty,FF)";; \
 	    *) echo "eco-timed-sim: FAIL, unknown corner $$corner"; exit 1;; \
 	  esac; \
-	  SDF_LIBS="$$libs $(MACRO_LIBS)" SDF_NETLIST=$(TIMED_NETLIST) SDF_SPEF=$(ECO_DIR)/handoff/spef/tcf_$$corner.spef \
+	  SDF_LIBS="$$libs $(MACRO_LIBS)" SDF_NETLIST=$(TIMED_NETLIST) SDF_SPEF=$(TIMED_HANDOFF)/spef/tcf_$$corner.spef \
 	    SDF_SDC=$(TIMED_SDC) SDF_OUT=$(TIMED_DIR)/sdf/tcf_$$corner.sdf \
 	    $(STA) -threads $(TIMED_SIM_THREADS) -no_splash -exit scripts/write_sdf.tcl \
 	    > $(TIMED_DIR)/sdf/tcf_$$corner.log 2>&1 & \
