@@ -39,6 +39,28 @@ Run    Result                                                  Change that follo
        passes. Sign-off: +24.6 ps setup, +8.8 ps hold
 ====== ======================================================= ================================================
 
+The worst setup path at each stage of the runs, at SS (flow timing, ideal
+clocks at placement, sign-off timing for run 16d's last row):
+
+====== ========================== ========== ===================================================
+Run    Stage                      Slack      Path
+====== ========================== ========== ===================================================
+16a    placement                  +56.3 ps   ``g_table[3].u_dir`` (bank 0) to
+                                             ``u_lookup.d2_read_word[52]``
+16a    routing                    +26.2 ps   ``g_table[1].u_dir`` (bank 0) to
+                                             ``u_lookup.d2_read_word[113]``
+16b    placement                  -1.2 ps    ``g_table[6].u_dir`` (bank 1) to
+                                             ``u_lookup.d2_read_word[13]``
+16c    placement                  +39.6 ps   ``g_table[4].u_dir`` (bank 1) to
+                                             ``u_lookup.d2_read_word[20]``
+16d    placement                  +48.7 ps   ``g_table[3].u_dir`` (bank 0) to
+                                             ``u_lookup.d2_read_word[110]``
+16d    clock tree                 +5.2 ps    ``g_table[1].u_dir`` (bank 0) to ``u_lookup.d0[59]``
+16d    routing (flow)             +15.8 ps   ``fetch_ready`` to ``u_fetch_out.out_block[41]``
+16d    sign-off, func             +24.6 ps   ``g_table[2].u_dir`` (bank 0) to
+                                             ``u_lookup.d2_read_word[86]``
+====== ========================== ========== ===================================================
+
 2. Shared scripts and the released databases
 ============================================
 
@@ -219,10 +241,27 @@ denser rows of the upper left (71.0% routed against 61.0%).
 The layout repeats: the clean clone of commit d227f0e that ran ``.ci/run``
 built a 2.0 database equal to this one byte for byte (sha256 00f0d8e0...).
 
-7. Not run
+7. Timed gate-level runs
+========================
+
+``make compact-timed-sim TIMED_RUNS=all`` ran the 12 runs of the 1.1
+testbench on the routed 2.0 netlist with SDF delays at TT, FF and SS:
+
+.. code-block:: text
+
+   TT workload: PASS in 75 s; timing checks: 564 violation(s), after 100000 ps: ...u_request_sync.first_stage$_DFF_P_ $setup x4
+   FF workload: PASS in 80 s; timing checks: 333 violation(s), after 100000 ps: ...u_request_sync.first_stage$_DFF_P_ $setup x2
+   SS workload: PASS in 76 s; timing checks: 1806 violation(s), after 100000 ps: ...u_request_sync.first_stage$_DFF_P_ $setup x5
+   ...
+   eco-timed-sim: 36 of 36 runs passed
+
+The violations before 100 ns fall before both resets are over, as on 1.1,
+and those after it are all at the first stage of the register-port request
+synchroniser, which samples the asynchronous request as designed.
+
+8. Not run
 ==========
 
 The detailed route of runs 16b and 16c was not run, since their channel
 widths were not taken. No second outline was tried, since the first met the
-die goal with positive slack. The timed gate-level runs of section 20.6 of
-the specification were not run on 2.0.
+die goal with positive slack.

@@ -184,13 +184,13 @@ Open or not run:
   the request and at the acknowledge. Only the stalled reads are exact, and
   the wrap run works on the RTL alone (specification, section 20.5).
 - The timed runs use maximum delays without derates and the macros'
-  typical timing, and are not part of CI or `make signoff`.
+  typical timing, and are not part of CI or `make signoff`. On 2.0
+  (`make compact-timed-sim TIMED_RUNS=all`, run 16d) all 36 runs pass.
 - The 1.0 testbench, which is released, keeps its one-edge power-up pulse of
   the register-port reset and its falling-edge monitor (findings T1, T2).
 - The DRC deck ran on 103 of the die's 512 windows, as sign-off draws them;
   a second draw (`--seed 2`) passed on each revision's layout.
 - The macros have typical-only timing views and estimated power.
-- The timed gate-level runs were not run on the 2.0 netlist.
 - Section 1 of the integration notes gives clock insertion delays of 1.0
   (323.9 to 406.5 ps at SS for `clk`) that the committed 1.0 models do not
   hold (294.9 to 368.0 ps for a rising edge); section 10 gives those of 2.0
