@@ -2459,10 +2459,10 @@ integration notes, section 10, give the abstract and what differs from 1.0.
 
 ``make compact-timed-sim`` runs the 1.1 testbench on the routed 2.0 netlist
 with SDF delays at TT, FF and SS, in the way of section 20.6, from the 2.0
-hand-off. The input delay of 450 ps lies inside the windows that the 2.0
-constraints allow, whose lower ends, the latest clock arrivals at the port
-registers, are 292.5 ps at TT and 403.5 ps at SS, at most 38 ps later
-than 1.1's. All 12 runs pass at each corner (36 of 36, run 16d, 23 min 47
+hand-off. The input delay of 450 ps is kept. The latest clock arrival at a
+port register of 2.0 is 231.5 ps at FF, 292.5 ps at TT and 403.5 ps at SS
+(sign-off's clock check), so every input changes after it and before that
+arrival plus the smallest max input delay, 380 ps. All 12 runs pass at each corner (36 of 36, run 16d, 23 min 47
 s). After both resets the only timing-check violations are setup and hold
 of the first stage of the register-port request synchroniser, as on 1.1.
 
