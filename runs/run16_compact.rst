@@ -238,6 +238,11 @@ fell by 16.2 ps. Both worst paths run from bank 0's directories, in the
 band's left part, to the D2 and D0 words above the middle, through the
 denser rows of the upper left (71.0% routed against 61.0%).
 
+The DRC deck runs on a draw of 90 of the die's 450 windows. A second draw
+(``signoff run signoff/tcf_compact.toml --only drc --seed 2``) passed as
+well, with the 64,994 markers of the 14 rules that stock blocks also break
+left unjudged, as the command does.
+
 The layout repeats: the clean clone of commit d227f0e that ran ``.ci/run``
 built a 2.0 database equal to this one byte for byte (sha256 00f0d8e0...).
 

@@ -188,8 +188,9 @@ Open or not run:
   (`make compact-timed-sim TIMED_RUNS=all`, run 16d) all 36 runs pass.
 - The 1.0 testbench, which is released, keeps its one-edge power-up pulse of
   the register-port reset and its falling-edge monitor (findings T1, T2).
-- The DRC deck ran on 103 of the die's 512 windows, as sign-off draws them;
-  a second draw (`--seed 2`) passed on each revision's layout.
+- The DRC deck ran on 103 of the die's 512 windows (1.0, 1.1) and 90 of
+  450 (2.0), as sign-off draws them; a second draw (`--seed 2`) passed on
+  each revision's layout.
 - The macros have typical-only timing views and estimated power.
 - Section 1 of the integration notes gives clock insertion delays of 1.0
   (323.9 to 406.5 ps at SS for `clk`) that the committed 1.0 models do not
