@@ -32,15 +32,17 @@ between the two clocks is the register handshake inside the block.
 
 Each clock pin drives the root buffer of the block's own tree, which the
 chip's tree must treat as a sink with the insertion delay below. The figures
-are the minimum and maximum clock tree paths of the timing models at an edge
-of 0 ps on the pin, from the hand-off of section 9.1. A slower edge adds to
-them, at SS about 20 ps for ``clk`` at 80 ps.
+are the minimum and maximum clock tree paths of the committed 1.0 timing
+models (``lib/``, the hand-off of section 9.1) for a rising edge of 0 ps on
+the pin, and the pin capacitance is that of the SS model. A slower edge adds
+to them, at SS about 20 ps for ``clk`` at 80 ps. Release 1.1 keeps these
+within 1.5 ps; release 2.0 has its own, in section 10.4.
 
 =========== ======= ============== ============== ==============
 Clock       Pin cap SS (ps)        TT (ps)        FF (ps)
 =========== ======= ============== ============== ==============
-``clk``     2.27 fF 323.9 to 406.5 242.3 to 306.0 196.0 to 249.3
-``reg_clk`` 1.72 fF 50.1 to 53.2   37.5 to 39.7   30.4 to 32.1
+``clk``     1.81 fF 294.9 to 368.0 221.2 to 278.9 178.8 to 228.2
+``reg_clk`` 1.66 fF 50.0 to 53.4   37.6 to 40.1   30.6 to 32.5
 =========== ======= ============== ============== ==============
 
 The port budgets of section 7 count from the mean clock arrival at the

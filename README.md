@@ -168,7 +168,9 @@ in both modes at every corner; power, IR drop, DRC and LVS; equivalence; the
 hand-off views with their checks; revision 1.1 as an ECO with its frozen
 layout, own checks and equivalence proof; the 2.0 layout on its 42,989.0
 um2 die with its settings file, own checks, hand-off views, equivalence
-proof and whole sign-off run, and findings C1 to C6. The pin table of the integration
+proof and whole sign-off run, and findings C1 to C6. The clock insertion
+delays of section 1 of the integration notes are now read from the
+committed 1.0 timing models; the figures given before matched none of them. The pin table of the integration
 notes had been written from run 11's layout; it was written again from the
 released layout of run 12, which 1.1 keeps.
 
@@ -192,11 +194,6 @@ Open or not run:
   450 (2.0), as sign-off draws them; a second draw (`--seed 2`) passed on
   each revision's layout.
 - The macros have typical-only timing views and estimated power.
-- Section 1 of the integration notes gives clock insertion delays of 1.0
-  (323.9 to 406.5 ps at SS for `clk`) that the committed 1.0 models do not
-  hold (294.9 to 368.0 ps for a rising edge); section 10 gives those of 2.0
-  and 1.1 from their models. The 1.0 figures were not corrected in this
-  job.
 
 ## Building and testing
 
