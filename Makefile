@@ -270,7 +270,8 @@ SIGNOFF_STEPS         ?= route handoff audit audit-selftest scan-shift xcheck sl
 ECO_SIGNOFF_FLAGS     ?= $(SIGNOFF_FLAGS)
 ECO_SIGNOFF_STEPS     ?= eco eco-handoff eco-own-checks release-check release-check-selftest
 COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-COMPACT_SIGNOFF_STEPS ?= compact compact-handoff compact-own-checks compact-floorplan-check-selftest
+COMPACT_SIGNOFF_STEPS ?= compact compact-handoff compact-own-checks compact-floorplan-check-selftest \
+                         compact-release-check compact-release-check-selftest
 SIGNOFF_CONFIGS       ?= tcf tcf_eco1 tcf_compact
 SIGNOFF_GROUPS        ?= tcf,tcf_eco1 tcf_compact
 SIGNOFF_DIR           ?= $(BUILD)/signoff
@@ -314,28 +315,42 @@ comma := ,
 # =============================================================================
 # Released databases
 # =============================================================================
-# The routed databases of releases 1.0 and 1.1, rebuilt by make route and
-# make eco, against the sha256 sums of their release records. The self-test
-# runs the same comparison on a copy of the 1.0 database with one byte
-# appended, and passes only if it fails there.
-RELEASE_SUMS     := runs/release_databases.sha256
-RELEASE_SELFTEST := $(BUILD)/checks/release_selftest
+# The routed databases of the releases against the sha256 sums of their
+# release records: 1.0 and 1.1, rebuilt by make route and make eco, in one
+# file, and 2.0, rebuilt by make compact, in another, since CI and make
+# signoff build it later. Each self-test runs the same comparison on a copy
+# of its database with one byte appended, and passes only if it fails there.
+RELEASE_SUMS         := runs/release_databases.sha256
+COMPACT_RELEASE_SUMS := runs/release_2.0_database.sha256
+RELEASE_SELFTEST     := $(BUILD)/checks/release_selftest
 
-.PHONY: release-check release-check-selftest
+.PHONY: release-check release-check-selftest compact-release-check compact-release-check-selftest
+
+# $(call release_selftest,NAME,DATABASE,SUMS) appends a byte to a copy of
+# DATABASE and checks the copy against DATABASE's line in SUMS
+define release_selftest
+	rm -rf $(RELEASE_SELFTEST)/$(1)
+	mkdir -p $(RELEASE_SELFTEST)/$(1)
+	cp $(2) $(RELEASE_SELFTEST)/$(1)/$(notdir $(2))
+	printf '\0' >> $(RELEASE_SELFTEST)/$(1)/$(notdir $(2))
+	grep ' $(2)$$' $(3) | sed 's| $(dir $(2))| $(RELEASE_SELFTEST)/$(1)/|' > $(RELEASE_SELFTEST)/$(1)/sums.txt
+	test -s $(RELEASE_SELFTEST)/$(1)/sums.txt
+	! sha256sum --check --strict $(RELEASE_SELFTEST)/$(1)/sums.txt > $(RELEASE_SELFTEST)/$(1)/run.log 2>&1
+	grep -q '$(notdir $(2)): FAILED$$' $(RELEASE_SELFTEST)/$(1)/run.log
+	@echo "release-check-selftest: the comparison failed on a changed $(1) database, as it must"
+endef
 
 release-check:
 	sha256sum --check --strict $(RELEASE_SUMS)
 
 release-check-selftest:
-	rm -rf $(RELEASE_SELFTEST)
-	mkdir -p $(RELEASE_SELFTEST)
-	cp $(PNR_ROUTE) $(RELEASE_SELFTEST)/4_route.odb
-	printf '\0' >> $(RELEASE_SELFTEST)/4_route.odb
-	grep ' build/pnr/4_route.odb$$' $(RELEASE_SUMS) | sed 's| build/pnr/| $(RELEASE_SELFTEST)/|' > $(RELEASE_SELFTEST)/sums.txt
-	test -s $(RELEASE_SELFTEST)/sums.txt
-	! sha256sum --check --strict $(RELEASE_SELFTEST)/sums.txt > $(RELEASE_SELFTEST)/run.log 2>&1
-	grep -q '4_route.odb: FAILED$$' $(RELEASE_SELFTEST)/run.log
-	@echo "release-check-selftest: the comparison failed on a changed 1.0 database, as it must"
+	$(call release_selftest,1.0,$(PNR_ROUTE),$(RELEASE_SUMS))
+
+compact-release-check:
+	sha256sum --check --strict $(COMPACT_RELEASE_SUMS)
+
+compact-release-check-selftest:
+	$(call release_selftest,2.0,$(COMPACT_DIR)/pnr/4_route.odb,$(COMPACT_RELEASE_SUMS))
 
 # Executables of the four tools, for a presence check
 print-tools:

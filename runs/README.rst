@@ -18,7 +18,10 @@ from the whole run of run 13c, and those of ``tcf_compact`` (release 2.0)
 from the whole run of run 16d. The record check holds later runs of each
 configuration within 2% of its rows. ``release_databases.sha256`` holds the
 sha256 of the routed databases of releases 1.0 and 1.1, which ``make
-release-check`` compares with the rebuilt ones.
+release-check`` compares with the rebuilt ones, and
+``release_2.0_database.sha256`` that of release 2.0, which ``make
+compact-release-check`` compares with the one that ``make compact``
+rebuilds.
 
 The pictures of 1.0 and 1.1 are ``layout.png`` (placed) and
 ``layout_routed.png`` (routed), made by ``make picture`` and ``make
