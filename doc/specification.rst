@@ -2405,6 +2405,8 @@ compact-own-checks``).
 
 The figures of release 2.0 below come from run 16d and its whole sign-off
 run (runs record of run 16), beside those of 1.0 (run 12) and 1.1 (run 13c).
+The release run of 2.0 (``make signoff`` on a clean clone, tcf_compact with
+``--release``; record of release 2.0) gave the same figures.
 The region densities are those of section 14.7, measured on the routed DEF
 of each layout by ``scripts/region_density.py``.
 

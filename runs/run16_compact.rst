@@ -270,3 +270,11 @@ synchroniser, which samples the asynchronous request as designed.
 The detailed route of runs 16b and 16c was not run, since their channel
 widths were not taken. No second outline was tried, since the first met the
 die goal with positive slack.
+
+9. Release run
+==============
+
+The release run of 2.0 (run 16r), ``make signoff`` on a clean clone of
+commit 042a877 with ``--release`` for tcf_compact, rebuilt run 16d's
+database byte for byte and gave every figure above again; its record is
+that of release 2.0 in this folder.

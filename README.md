@@ -32,14 +32,14 @@ placement, congestion and density pictures of 2.0 in
 
 ## Revisions
 
-Three revisions exist. Each is named by the commit that released it or, for
-2.0, by the commits of its layout and record; a clone carries no tags.
+Three revisions exist, each named by the commit that released it (the
+commit that adds its release record); a clone carries no tags.
 
 | revision | what it is | layout | commit | status |
 |---|---|---|---|---|
 | 1.0 | the block as specified; `ID` reads 0x54430100 | run 12, `make route` | a09dbcb | signed off and released ([runs/release_1.0.rst](runs/release_1.0.rst)) |
 | 1.1 | 1.0 with the counter `CHAINED` at 0x020 (blocks transferred with `fetch_source` 0 or 3) and `ID` 0x54430101, made as a functional ECO on the routed 1.0 database | run 13c, `make eco` | fb2e9ee | signed off and released ([runs/release_1.1.rst](runs/release_1.1.rst)) |
-| 2.0 | the function of 1.1 on a die of 293.22 x 146.61 um (42,989.0 um2, 10.8% less than 1.0), a new layout of the 1.1 netlist | run 16d, `make compact` | layout of d227f0e, figures recorded at dbc4d1e | SIGNOFF PASS in its whole run (run 16d); the release run from a clean clone is open (see Status) |
+| 2.0 | the function of 1.1 on a die of 293.22 x 146.61 um (42,989.0 um2, 10.8% less than 1.0), a new layout of the 1.1 netlist | run 16d, `make compact` | the commit that adds runs/release_2.0.rst | signed off and released ([runs/release_2.0.rst](runs/release_2.0.rst)) |
 
 Revision 1.1 changes nothing else: ports, pins, outline, the LEF abstract,
 every other register and every behaviour at the ports are those of 1.0. Its
@@ -72,7 +72,9 @@ configuration tcf_eco1 on a clean clone of commit 39952ad
 [runs/release_1.1.rst](runs/release_1.1.rst)), whose figures equal those of
 the recording run. The 2.0 figures come from run 16d, the layout of commit
 d227f0e, and the whole sign-off run of configuration tcf_compact on it with
-`--record` ([runs/run16_compact.rst](runs/run16_compact.rst)). A row names
+`--record` ([runs/run16_compact.rst](runs/run16_compact.rst)), whose
+figures the release run on a clean clone of commit 042a877 gave again
+([runs/release_2.0.rst](runs/release_2.0.rst)). A row names
 another source where it has one. Timing and power figures that involve the
 macros rest on their typical-only views and on estimates, and are estimates
 there.
@@ -102,7 +104,7 @@ there.
 | coverage | 90% lines and branches | 99.7% lines, 98.9% branches | 99.7% lines, 98.9% branches | 99.5% lines, 98.7% branches (the bench of run 14) |
 | timing model | (hand-off) | 2,056 figures at SS and FF within tolerance | 2,056 figures at SS and FF within tolerance | 2,056 figures at SS and FF within tolerance |
 | frozen 1.0 layout (1.1 only) | ports, pins, pin order, outline, placement, clock tree kept | (none) | kept; 387 cells added, 155 removed, 0 resized, 0 moved, 946 nets rerouted | (none: a new layout) |
-| released databases (2.0 job) | 1.0 and 1.1 rebuild bit for bit | 89fd410f...aa43 rebuilt (`make release-check`) | 895ba2fa...1ac6 rebuilt | (none) |
+| released databases | each release rebuilds bit for bit | 89fd410f...aa43 rebuilt (`make release-check`) | 895ba2fa...1ac6 rebuilt | 00f0d8e0...a1e9 rebuilt (`make compact-release-check`) |
 
 The die of 2.0 is 10.8% smaller than that of 1.0, so a chip of eight blocks
 takes 41,729 um2 less.
@@ -144,22 +146,26 @@ beside the clone). The first timed gate-level runs of the 1.1 netlist
 testbench that a netlist with delays does not meet (finding T2, fixed in
 the 1.1 testbench). All 12 runs now pass at SS, TT and FF (run 15b).
 
-Release 2.0 is **not yet released**. Its layout (run 16d) met the die goal
-with the first outline tried: 293.22 x 146.61 um, 42,989.0 um2, 2:1, 535
-rows. `signoff run signoff/tcf_compact.toml --record` on it gave SIGNOFF
-PASS (30 checks passed; frozen, antenna, levels and record not applicable),
-and every own script of the derivative passed on it: audit, scan shift,
-four-state reset check, SLVT share, floorplan and scan check with its own
-targets and its self-test on 1.0's die, pin table, timing models and the
-equivalence proof against the 1.1 RTL. With the shared layout scripts
-changed, `make route` and `make eco` rebuilt the 1.0 and 1.1 databases to
-the sums of their release records, and CI now holds them there
-(`make release-check`). A run of `.ci/run` on a clean clone of commit
-d227f0e passed its 20 steps in 44.5 min, building 2.0 to a database equal
-byte for byte to run 16d's. The release run, `make signoff` on a clean
-clone with all three configurations and `--release` for tcf_compact, was
-started on commit dbc4d1e and has not ended at this commit; its record will
-be runs/release_2.0.rst.
+Release 2.0 (the commit that adds its release record) is **signed off**. Its
+layout (run 16d) met the die goal with the first outline tried: 293.22 x
+146.61 um, 42,989.0 um2, 2:1, 535 rows, 10.8% less than 1.0. Its figures
+were recorded by `signoff run signoff/tcf_compact.toml --record` on that
+layout (SIGNOFF PASS, 30 checks passed). `make signoff` on a clean clone of
+commit 042a877, with an empty build folder and an empty HOME, then built
+1.0, the 1.1 ECO and 2.0, passed every own script on all three layouts,
+rebuilt the 1.0 and 1.1 databases to the sums of their release records and
+2.0 to that of run 16d, and gave SIGNOFF PASS for tcf_compact with
+`--release` (31 checks passed, record among them; report.json: release true,
+no check left out), for tcf (31 passed) and for tcf_eco1 (32 passed), with
+`make` exiting 0 after 296 min
+([runs/release_2.0.rst](runs/release_2.0.rst)). Every view of 1.0 and 1.1 in
+that build equals its release record byte for byte. CI now holds the 2.0
+database to its recorded sum as well (`make compact-release-check`).
+`.ci/run` on another clean clone of commit 042a877, beside the release run,
+passed its 20 steps in 64 min; the check of the 2.0 database was added after
+that commit and was run on that clone's build (`make compact-release-check
+compact-release-check-selftest`). `signoff/pending` is empty: no locked
+limit misstates the requirements, and the area goal is met.
 
 Closed: the RTL at full size with its testbench, reference model and Murphi
 models; every review finding (R1 to R15, S1 to S6, M1, B1 to B3, N1, E1 to
@@ -168,11 +174,11 @@ in both modes at every corner; power, IR drop, DRC and LVS; equivalence; the
 hand-off views with their checks; revision 1.1 as an ECO with its frozen
 layout, own checks and equivalence proof; the 2.0 layout on its 42,989.0
 um2 die with its settings file, own checks, hand-off views, equivalence
-proof and whole sign-off run, and findings C1 to C6. The clock insertion
-delays of section 1 of the integration notes are now read from the
-committed 1.0 timing models; the figures given before matched none of them. The pin table of the integration
-notes had been written from run 11's layout; it was written again from the
-released layout of run 12, which 1.1 keeps.
+proof and release run, and findings C1 to C6. The clock insertion delays of
+section 1 of the integration notes are now read from the committed 1.0
+timing models; the figures given before matched none of them. The pin table
+of the integration notes had been written from run 11's layout; it was
+written again from the released layout of run 12, which 1.1 keeps.
 
 RTL freeze was declared at commit 35000c3. The 1.0 RTL has changed since
 only for findings N1, R3 and B2. The 1.1 RTL is the 1.0 RTL and the patch
@@ -180,7 +186,7 @@ only for findings N1, R3 and B2. The 1.1 RTL is the 1.0 RTL and the patch
 
 Open or not run:
 
-- Two mutants survive in both revisions (26, 99; specification, section
+- Two mutants survive in all three revisions (26, 99; specification, section
   17.3), and the bench's known weaknesses are listed in section 17.4. The
   reads of `CHAINED` during traffic accept the window between the counts at
   the request and at the acknowledge. Only the stalled reads are exact, and
@@ -209,7 +215,7 @@ step that each one runs. The test command is `make test`.
 | `make synth` | synthesis of the RTL with the approved cell list |
 | `make route` | floorplan, placement, scan, clock tree, routing and GDS |
 | `make handoff` | the hand-off views below, of 1.0 and of 1.1, each from its routed database |
-| `make signoff` | `make route`, `make eco` and `make compact` with the hand-off views of each, the own scripts on each and the release-database check, then the whole `signoff` run of each configuration (`signoff/tcf.toml`, `signoff/tcf_eco1.toml`, `signoff/tcf_compact.toml`), as many side by side as `SIGNOFF_GROUPS` says; passes only on SIGNOFF PASS for all three with every own script passing |
+| `make signoff` | `make route`, `make eco` and `make compact` with the hand-off views of each, the own scripts on each and the release-database checks, then the whole `signoff` run of each configuration (`signoff/tcf.toml`, `signoff/tcf_eco1.toml`, `signoff/tcf_compact.toml`), as many side by side as `SIGNOFF_GROUPS` says; passes only on SIGNOFF PASS for all three with every own script passing |
 | `make eco` | revision 1.1: the patched sources, their synthesis, and the ECO on the routed 1.0 database to GDS |
 | `make eco-test` | `signoff` lock, design and bench of revision 1.1 |
 | `make eco-own-checks` | the own scripts on the 1.1 layout: audit, scan shift, four-state reset check, SLVT share, floorplan and scan check, pin table, timing models, and the wrap run of `CHAINED` with its self-test |
@@ -220,6 +226,7 @@ step that each one runs. The test command is `make test`.
 | `make compact-early`, `make compact-equiv` | `signoff --early` on the placed 2.0 DEF, and the equivalence proof of the routed 2.0 netlist against the 1.1 RTL |
 | `make compact-picture` | the placed, congestion, density and routed pictures of 2.0 |
 | `make release-check` | the rebuilt 1.0 and 1.1 databases against the sums of their release records, with `release-check-selftest` |
+| `make compact-release-check` | the rebuilt 2.0 database against the sum of its release record, with `compact-release-check-selftest` |
 | `make eco-timed-sim` | the 1.1 testbench on the routed 1.1 netlist with SDF delays at SS, TT and FF: the workload run, or every run with `TIMED_RUNS=all` (outside CI) |
 | `make eco-equiv` | equivalence of the 1.1 netlist with the patched RTL |
 | `make eco-nets` | the nets whose wiring the ECO changed, by cause |
@@ -238,7 +245,8 @@ checks on the 1.1 layout, the wrap run of `CHAINED` with its self-test and
 the 1.1 equivalence proof, the check of the 1.0 and 1.1 databases against
 their release records with its self-test, then `make compact` through GDS,
 `make compact-early`, the 2.0 floorplan check and its self-test, the 2.0
-audit and SLVT share and the 2.0 equivalence proof, from a clean clone.
+audit and SLVT share, the 2.0 equivalence proof and the check of the 2.0
+database against its release record with its self-test, from a clean clone.
 `build/` holds every result
 and is never committed. Run records are in [runs/](runs/).
 
