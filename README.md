@@ -39,7 +39,7 @@ commit that adds its release record); a clone carries no tags.
 |---|---|---|---|---|
 | 1.0 | the block as specified; `ID` reads 0x54430100 | run 12, `make route` | a09dbcb | signed off and released ([runs/release_1.0.rst](runs/release_1.0.rst)) |
 | 1.1 | 1.0 with the counter `CHAINED` at 0x020 (blocks transferred with `fetch_source` 0 or 3) and `ID` 0x54430101, made as a functional ECO on the routed 1.0 database | run 13c, `make eco` | fb2e9ee | signed off and released ([runs/release_1.1.rst](runs/release_1.1.rst)) |
-| 2.0 | the function of 1.1 on a die of 293.22 x 146.61 um (42,989.0 um2, 10.8% less than 1.0), a new layout of the 1.1 netlist | run 16d, `make compact` | the commit that adds runs/release_2.0.rst | signed off and released ([runs/release_2.0.rst](runs/release_2.0.rst)) |
+| 2.0 | the function of 1.1 on a die of 293.22 x 146.61 um (42,989.0 um2, 10.8% less than 1.0), a new layout of the 1.1 netlist | run 16d, `make compact` | 7a796a0 | signed off and released ([runs/release_2.0.rst](runs/release_2.0.rst)) |
 
 Revision 1.1 changes nothing else: ports, pins, outline, the LEF abstract,
 every other register and every behaviour at the ports are those of 1.0. Its
@@ -146,7 +146,7 @@ beside the clone). The first timed gate-level runs of the 1.1 netlist
 testbench that a netlist with delays does not meet (finding T2, fixed in
 the 1.1 testbench). All 12 runs now pass at SS, TT and FF (run 15b).
 
-Release 2.0 (the commit that adds its release record) is **signed off**. Its
+Release 2.0 (commit 7a796a0) is **signed off**. Its
 layout (run 16d) met the die goal with the first outline tried: 293.22 x
 146.61 um, 42,989.0 um2, 2:1, 535 rows, 10.8% less than 1.0. Its figures
 were recorded by `signoff run signoff/tcf_compact.toml --record` on that
