@@ -21,7 +21,7 @@ COMPACT_CHECKS := compact-audit compact-scan-shift compact-xcheck compact-slvt c
                   compact-pin-check compact-timing-model-check compact-wrap
 
 .PHONY: compact compact-place compact-handoff compact-commit-views compact-pin-table compact-picture \
-        compact-timed-sim compact-early compact-equiv compact-floorplan-check-selftest compact-own-checks $(COMPACT_CHECKS)
+        compact-timed-sim compact-wire compact-unit-regions compact-early compact-equiv compact-floorplan-check-selftest compact-own-checks $(COMPACT_CHECKS)
 
 # =============================================================================
 # Layout
@@ -95,6 +95,39 @@ compact-commit-views: compact-handoff
 # as eco-timed-sim runs it on 1.1
 compact-timed-sim:
 	$(MAKE) --no-print-directory TIMED_HANDOFF=$(COMPACT_DIR)/handoff TIMED_DIR=$(COMPACT_DIR)/timed eco-timed-sim
+
+# Routed wire of 1.0, 1.1 and 2.0 by net class, layer, region and span, and
+# the cell area of each unit by region (specification, sections 14.3 and
+# 21.3). The regions are the left column, the macro band with its 2 um halo
+# (top at 85.296 + 2 um), and the upper left and upper right halves of the
+# region above it, in um of each die; both outlines keep 2.16 um margins at
+# the sides and 1.08 um at top and bottom.
+COMPARE_DIR := $(COMPACT_DIR)/compare
+WIRE_REGIONS_1.0 := --region left 2.16 1.08 32.18 87.30 --region band 32.18 1.08 308.34 87.30 \
+                    --region upper 0 87.30 310.50 155.25
+WIRE_REGIONS_2.0 := --region left 2.16 1.08 20.29 87.30 --region band 20.29 1.08 291.06 87.30 \
+                    --region upper 0 87.30 293.22 146.61
+UNIT_REGIONS_1.0 := --region left 2.16 1.08 32.18 87.30 --region upper_left 2.16 87.30 155.25 154.17 \
+                    --region upper_right 155.25 87.30 308.34 154.17
+UNIT_REGIONS_2.0 := --region left 2.16 1.08 20.29 87.30 --region upper_left 2.16 87.30 146.61 145.53 \
+                    --region upper_right 146.61 87.30 291.06 145.53
+
+compact-wire:
+	mkdir -p $(COMPARE_DIR)
+	$(PYTHON) scripts/wire_classes.py $(WIRE_REGIONS_1.0) $(PNR_DIR)/4_route.def > $(COMPARE_DIR)/wire_1.0.txt
+	$(PYTHON) scripts/wire_classes.py $(WIRE_REGIONS_1.0) $(ECO_PNR)/5_eco.def > $(COMPARE_DIR)/wire_1.1.txt
+	$(PYTHON) scripts/wire_classes.py $(WIRE_REGIONS_2.0) $(COMPACT_PNR)/4_route.def > $(COMPARE_DIR)/wire_2.0.txt
+	@echo "compact-wire: $(COMPARE_DIR)/wire_1.0.txt, wire_1.1.txt and wire_2.0.txt"
+
+compact-unit-regions:
+	mkdir -p $(COMPARE_DIR)
+	$(PYTHON) scripts/unit_regions.py --lef $(LEF_FILES) $(UNIT_REGIONS_1.0) $(PNR_DIR)/4_route.def \
+	  > $(COMPARE_DIR)/units_1.0.txt
+	$(PYTHON) scripts/unit_regions.py --lef $(LEF_FILES) $(UNIT_REGIONS_1.0) $(ECO_PNR)/5_eco.def \
+	  > $(COMPARE_DIR)/units_1.1.txt
+	$(PYTHON) scripts/unit_regions.py --lef $(LEF_FILES) $(UNIT_REGIONS_2.0) $(COMPACT_PNR)/4_route.def \
+	  > $(COMPARE_DIR)/units_2.0.txt
+	@echo "compact-unit-regions: $(COMPARE_DIR)/units_1.0.txt, units_1.1.txt and units_2.0.txt"
 
 # =============================================================================
 # Sign-off before routing, and equivalence
