@@ -625,8 +625,14 @@ to C6 changed the plan and the work order as the table below states.
      - Region table of the specification, section 14.7: planned 75.5%,
        67.9% and 69.6%, placed in run 16d at 72.2%, 66.7% and 65.6%.
        Density and congestion pictures of the first placement in the runs
-       record of run 16.
-     - closed
+       record of run 16. The units by region (runs record of run 17,
+       section 2): the left column of run 16d holds the register logic and
+       596.9 um2 of the shadow map's named cells, but only 13.8% of the
+       fill unit's named area and 0.2% of the miss unit's; the rest of both
+       lies in the upper region, as in 1.0. The placer has no region
+       constraint.
+     - closed for the densities; the left column does not hold the fill
+       and miss logic as the fix planned (listed in the README)
    * - C3
      - serious
      - The plan put only outline, macro placement and density in the

@@ -1231,8 +1231,13 @@ the address pins runs about 75 + 50 um out and 75 + 5 um back, about 205 um
 of wire. The
 demand pipeline of each bank sits above that bank's macros. The shadow map
 sits below the resolution pins in the left half of the top edge, and the
-fetch output queue below the fetch pins in the right half. The fill, miss and
-register logic sit in the left column.
+fetch output queue below the fetch pins in the right half. The register
+logic sits in the left column. The fill and miss logic were planned there
+as well, but the placer, which has no region constraint, put most of them
+in the upper left, and shadow-map cells took the left column instead
+(23.6% of the shadow map's named cell area). Of their named cells, the
+fill unit has 19.5% of its area in the left column of 1.0 and the miss
+unit 0.2% (runs record of run 17, section 2).
 
 All seven channels are narrower than the 14 um that tapped rows beside a
 macro need, so each carries a placement blockage and serves routing only.
@@ -1401,6 +1406,15 @@ all             18,387          18,387    12,742     69.3%    66.7%
 1.0 placed the same regions of its own outline at 53.9%, 57.9% and 48.5%
 (run 12). No region is planned above about 75%, and the upper left, beside
 bank 0's demand pipeline, stays near the average.
+
+The densities follow the plan, but the units in them follow it only in
+part. The placer has no region constraint: in run 16d the left column holds
+the register logic and 596.9 um2 of the shadow map's named cells, while the
+fill unit has 13.8% of its named area there and the miss unit 0.2%; the
+rest of both lies in the upper region, the fill unit's split between its
+halves (runs record of run 17, section 2). The shadow map took the place
+that the plan gave to fill and miss, and 9.7% of its named area lies past
+the middle of the top edge.
 
 **Macro band and channels.** The 20 macros keep 1.0's order, pairs,
 orientations and stacking, flush with the core's lower edge at 1.104 um
@@ -1836,10 +1850,15 @@ its own layout (section 20), and release 2.0 on its own layout with its own
 floorplan targets (section 21). Since release 2.0, ``release-check`` holds
 the routed databases of 1.0 and 1.1 to the sha256 of their release records,
 and its self-test must fail on a copy of the 1.0 database with one byte
-appended. Two report scripts serve the floorplan derivation and check
-nothing: ``scripts/unit_areas.py`` gives the cell area of each unit of a
-flat netlist, and ``scripts/region_density.py`` the cell density of given
-regions of a DEF.
+appended. Four report scripts serve the floorplan derivation and the
+comparison of the layouts, and check nothing: ``scripts/unit_areas.py``
+gives the cell area of each unit of a flat netlist,
+``scripts/region_density.py`` the cell density of given regions of a DEF,
+``scripts/unit_regions.py`` the cell area of each unit in those regions,
+and ``scripts/wire_classes.py`` the routed wire of a DEF by net class,
+layer, region and span (``make compact-unit-regions`` and ``make
+compact-wire``, run 17). The three that read a DEF stop with FAIL on one
+without the section that they read.
 
 ================================ ====================== ==========================
 Check                            Target                 Result, run 12
@@ -2440,7 +2459,16 @@ router violations, DRC, LVS        0, 0, pass       0, 0, pass       0, 0, pass
 The die is 10.8% smaller than 1.0's, and a chip of eight blocks saves
 41,729 um2. The routed wire is 5.6% longer than 1.1's, and the global route
 of the placement 4.6% longer than 1.0's (1,152,724 um against 1,102,364
-um). Where the extra wire lies was not analysed. The worst setup path runs from a
+um). The extra wire lies in the nets that span 50 um or more and in the
+clock tree (runs record of run 17, section 1): against 1.1, logic nets
+spanning 50 um or more carry 41,927 um more (3,454 nets against 3,075,
+their boxes 25,642 um wider in sum), shorter logic nets 542 um less, the
+clock tree 13,204 um more (1,897 nets against 1,609, from 1,711 tree
+buffers for ``clk`` against 1,419), and nets with a macro pin 2,540 um
+more. The units are spread wider in 2.0, whose upper region is 58.23 um
+high against 66.87 um, which agrees with the wider long nets; no net was
+traced from unit to unit, and the cause of the larger tree was not traced.
+The worst setup path runs from a
 bank 0 directory to the D2 word, as in the placements of run 16, and its
 slack is 16.2 ps below 1.1's. The drop on ``VSS`` rose most, since the
 narrower die holds 13 ``VSS`` straps on M9 where 1.0 holds 14, and the worst

@@ -34,3 +34,9 @@ global route's congestion and the cell density of the placement, as heat
 maps over the cells and macros) and ``layout_compact_routed.png`` (routed,
 with the signal wiring drawn faint so that the band, the channels and the
 logic region show).
+
+Run 17 reads the routed layouts of runs 12, 13c and 16d without changing
+them: ``make compact-wire`` gives the routed wire of each by net class,
+layer, region and span, and ``make compact-unit-regions`` the cell area of
+each unit by region, both into ``build/compact/compare``
+(``run17_layout_compare.rst``).

@@ -95,8 +95,10 @@ gcell edge. The global router's report of run 16a:
    [INFO GRT-9011] Tightest area (164.2, 95.8) (166.4, 98.0) um: 119% of what detailed routing can fill; 8.6% of the die is above 100%.
 
 With no overflow at any of the three widths, the channel is set by the left
-column, which holds the fill, miss and register logic at about 75% only
-when it is at least 20 um wide. The widest channel that leaves it so is
+column, which holds the fill, miss and register logic of the plan at about
+75% only when it is at least 20 um wide (the placer then put most of the
+fill and miss logic in the upper region and shadow-map cells in the
+column; runs record of run 17, section 2). The widest channel that leaves it so is
 7.344 um, 0.50 vertical M5 and M7 tracks a pin of a data pair against 0.57
 in 1.0. The placed slack of the three runs varies without a trend. Each
 worst path runs from a directory into the D2 word.

@@ -174,7 +174,8 @@ in both modes at every corner; power, IR drop, DRC and LVS; equivalence; the
 hand-off views with their checks; revision 1.1 as an ECO with its frozen
 layout, own checks and equivalence proof; the 2.0 layout on its 42,989.0
 um2 die with its settings file, own checks, hand-off views, equivalence
-proof and release run, and findings C1 to C6. The clock insertion delays of
+proof and release run, and findings C1 to C6 (C2 for the region
+densities; see the open items). The clock insertion delays of
 section 1 of the integration notes are now read from the committed 1.0
 timing models; the figures given before matched none of them. The pin table
 of the integration notes had been written from run 11's layout; it was
@@ -200,6 +201,18 @@ Open or not run:
   450 (2.0), as sign-off draws them; a second draw (`--seed 2`) passed on
   each revision's layout.
 - The macros have typical-only timing views and estimated power.
+- The left column does not hold the fill and miss logic as the plan of
+  section 14.3 and finding C2's fix placed them. The placer has no region
+  constraint, and in all three layouts the left column holds the register
+  logic and shadow-map cells, while the fill unit has 13.8% (2.0) and
+  19.5% (1.0) of its named cell area there and the miss unit 0.2%. The
+  region densities are within the plan all the same (run 17,
+  [runs/run17_layout_compare.rst](runs/run17_layout_compare.rst)).
+- 2.0's wire is 5.6% longer than 1.1's. Run 17 puts the extra wire in
+  logic nets that span 50 um or more (+41,927 um) and in the clock tree
+  (+13,204 um, 1,897 nets against 1,609). The units are spread wider on
+  2.0's lower region, which agrees with the wider long nets. No net was
+  traced from unit to unit, and the cause of the larger tree was not traced.
 
 ## Building and testing
 
@@ -225,6 +238,7 @@ step that each one runs. The test command is `make test`.
 | `make compact-own-checks` | the own scripts on the 2.0 layout: audit, scan shift, four-state reset check, SLVT share, floorplan and scan check, pin table, timing models and the wrap run |
 | `make compact-early`, `make compact-equiv` | `signoff --early` on the placed 2.0 DEF, and the equivalence proof of the routed 2.0 netlist against the 1.1 RTL |
 | `make compact-picture` | the placed, congestion, density and routed pictures of 2.0 |
+| `make compact-wire`, `make compact-unit-regions` | the routed wire of 1.0, 1.1 and 2.0 by net class, layer, region and span, and the cell area of each unit by region, into `build/compact/compare` (run 17) |
 | `make release-check` | the rebuilt 1.0 and 1.1 databases against the sums of their release records, with `release-check-selftest` |
 | `make compact-release-check` | the rebuilt 2.0 database against the sum of its release record, with `compact-release-check-selftest` |
 | `make eco-timed-sim` | the 1.1 testbench on the routed 1.1 netlist with SDF delays at SS, TT and FF: the workload run, or every run with `TIMED_RUNS=all` (outside CI) |
