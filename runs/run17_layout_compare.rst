@@ -28,7 +28,9 @@ Both write into ``build/compact/compare``. Each stops with FAIL on a DEF
 cut short (tried on the first 2 MB of the 2.0 DEF) and ``unit_regions.py``
 on a cell without a LEF size (tried with the technology LEF alone). The
 totals of ``wire_classes.py`` equal the wire lengths of the sign-off runs
-to the micron: 1,007,134, 1,012,265 and 1,069,389 um.
+to the micron: 1,007,134, 1,012,265 and 1,069,389 um. The two targets, run again
+on the build of ``.ci/run`` on a clean clone of commit 9374048, gave the
+same six tables.
 
 1. Wire by class
 ================

@@ -164,7 +164,11 @@ database to its recorded sum as well (`make compact-release-check`).
 `.ci/run` on another clean clone of commit 042a877, beside the release run,
 passed its 20 steps in 64 min; the check of the 2.0 database was added after
 that commit and was run on that clone's build (`make compact-release-check
-compact-release-check-selftest`). `signoff/pending` is empty: no locked
+compact-release-check-selftest`). `.ci/run` on a clean clone of commit
+9374048 (run 17's scripts and records), with an empty HOME, passed all 21
+steps, the 2.0 database check among them, in 63 min, and `make compact-wire
+compact-unit-regions` on its build gave run 17's tables unchanged.
+`signoff/pending` is empty: no locked
 limit misstates the requirements, and the area goal is met.
 
 Closed: the RTL at full size with its testbench, reference model and Murphi
