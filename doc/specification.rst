@@ -2467,7 +2467,10 @@ clock tree 13,204 um more (1,897 nets against 1,609, from 1,711 tree
 buffers for ``clk`` against 1,419), and nets with a macro pin 2,540 um
 more. The units are spread wider in 2.0, whose upper region is 58.23 um
 high against 66.87 um, which agrees with the wider long nets; no net was
-traced from unit to unit, and the cause of the larger tree was not traced.
+traced from unit to unit. The larger tree has smaller leaves (169 tree
+buffers drive 7 pins or fewer, against 29 in 1.0) and paths up to 11
+buffers deep against 9; the fuller rows, which leave less room for a leaf
+buffer beside its registers, are the likely cause, not shown by a run.
 The worst setup path runs from a
 bank 0 directory to the D2 word, as in the placements of run 16, and its
 slack is 16.2 ps below 1.1's. The drop on ``VSS`` rose most, since the

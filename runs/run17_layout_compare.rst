@@ -68,8 +68,13 @@ cell. Of 2.0's 57,124 um more than 1.1:
   against 1,609: the clock tree step created 1,711 buffers for ``clk``,
   1,434 of them at the leaves, against 1,419 and 1,219 in 1.0 (its logs),
   with the same settings. Tree nets that span 50 um or more carry 37,416 um
-  (387 nets) against 20,606 um (181 nets). Why the tree step built more
-  and longer nets on the smaller die was not traced.
+  (387 nets) against 20,606 um (181 nets). The fanout counts in the same
+  logs show smaller leaves: 169 tree buffers of 2.0 drive 7 pins or fewer
+  against 29 in 1.0, and 426 drive 11 or fewer against 230, with at most
+  24 pins a leaf in both; and the tree's paths are 8 to 11 buffers deep
+  against 8 to 9. 2.0's rows are fuller (74.77% against 66.25%), which
+  leaves less room for a leaf buffer beside its registers. That is the
+  likely cause of the smaller leaves; no run has shown it.
 - Nets with a macro pin, +2,540 um (+1.1%), although the channels are
   7.344 um wide against 8.40 um: the narrower channels cost little wire.
 
@@ -153,4 +158,4 @@ No layout was changed or rerun, and no setting was tried against these
 findings: a region constraint for the fill and miss units, or a tree
 setting against the longer tree nets, would make a new layout, which
 release 2.0 does not take. The tree's extra buffers were counted from the
-logs, not traced to a setting or a cause.
+logs; the fuller rows as their cause are a reading, not tried by a run.

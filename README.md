@@ -216,7 +216,9 @@ Open or not run:
   logic nets that span 50 um or more (+41,927 um) and in the clock tree
   (+13,204 um, 1,897 nets against 1,609). The units are spread wider on
   2.0's lower region, which agrees with the wider long nets. No net was
-  traced from unit to unit, and the cause of the larger tree was not traced.
+  traced from unit to unit. The larger tree has smaller leaves (169 tree
+  buffers drive 7 pins or fewer, against 29 in 1.0); the fuller rows are
+  the likely cause, which no run has shown.
 
 ## Building and testing
 
