@@ -205,8 +205,8 @@ Open or not run:
   450 (2.0), as sign-off draws them; a second draw (`--seed 2`) passed on
   each revision's layout.
 - The macros have typical-only timing views and estimated power.
-- The left column does not hold the fill and miss logic as the plan of
-  section 14.3 and finding C2's fix placed them. The placer has no region
+- The left column does not hold the fill and miss logic as the plan of the
+  specification, section 14.3, and finding C2's fix placed them. The placer has no region
   constraint, and in all three layouts the left column holds the register
   logic and shadow-map cells, while the fill unit has 13.8% (2.0) and
   19.5% (1.0) of its named cell area there and the miss unit 0.2%. The
@@ -214,8 +214,9 @@ Open or not run:
   [runs/run17_layout_compare.rst](runs/run17_layout_compare.rst)).
 - 2.0's wire is 5.6% longer than 1.1's. Run 17 puts the extra wire in
   logic nets that span 50 um or more (+41,927 um) and in the clock tree
-  (+13,204 um, 1,897 nets against 1,609). The units are spread wider on
-  2.0's lower region, which agrees with the wider long nets. No net was
+  (+13,204 um, 1,897 nets against 1,609). The units are spread wider over
+  2.0's logic region, which is 58.23 um high against 66.87 um, and this
+  agrees with the wider long nets. No net was
   traced from unit to unit. The larger tree has smaller leaves (169 tree
   buffers drive 7 pins or fewer, against 29 in 1.0); the fuller rows are
   the likely cause, which no run has shown.
