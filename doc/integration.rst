@@ -131,12 +131,12 @@ table clear and wait in the buffer. A record sent without a credit is
 dropped and sets ``STATUS`` bit 0, which marks a protocol error of the
 translator.
 
-The block works on one record at a time. An insert takes three cycles of
-table access, an invalidate address two or three, an invalidate context 256
-to 512 cycles and an invalidate all 256, and the credit returns in the cycle
-after the last write. Records behind a walk wait for it, and lookups wait
-while a walk holds the directories, so long invalidate walks are best sent
-when fetch is quiet.
+The block works on one record at a time. An insert takes three cycles of table
+access and an invalidate address two or three. The times of invalidate context
+and invalidate all are given in the Kaleidoscope-TCF interface specification,
+section 3.5. The credit returns in the cycle after the last table access.
+Records behind a walk wait for it, and lookups wait while a walk holds the
+directories, so long invalidate walks are best sent when fetch is quiet.
 
 3.3 Misses
 ----------

@@ -93,11 +93,16 @@ Port                 Dir   Width Meaning
 ``fill_link0``       in    14    initial link of exit 0 (section 3.7)
 ``fill_link1``       in    14    initial link of exit 1
 ``fill_return_link`` in    12    initial return link
-``fill_tag``         in    8     ``miss_tag`` of the miss that this answers
+``fill_tag``         in    8     ``miss_tag`` of the request that it answers
 ``fill_op``          in    2     0 insert, 1 invalidate address,
                                  2 invalidate context, 3 invalidate all
 ``fill_reserved``    in    26    reserved for the translator, ignored
 ==================== ===== ===== ============================================
+
+A record answers a request only when it is an insert and its ``fill_tag``,
+guest address and context equal the request's. Such an insert answers an
+outstanding request that it matches (section 3.5). A record that answers no
+request may carry any ``fill_tag``.
 
 The 26 reserved bits complete the 192-bit record that the translator link
 carries. The block reads none of them, so a later revision can assign them
@@ -107,7 +112,8 @@ without a change of the link.
 ----------------
 
 A request is transferred on a rising edge where ``miss_valid`` and
-``miss_ready`` are both high. A request stays unchanged until it is taken.
+``miss_ready`` are both high. A request stays unchanged until it is taken,
+and it is outstanding from its transfer until a record answers it.
 
 ================ ===== ===== ================================================
 Port             Dir   Width Meaning
@@ -186,7 +192,10 @@ while the core is in reset waits without acknowledge until the core leaves
 reset, then completes. A request that was acknowledged before the core reset
 keeps ``reg_ack`` and ``reg_rdata`` until ``reg_req`` falls. A write whose
 acknowledge rose before the core reset took effect has been performed, and
-the reset then sets the register to its reset value.
+the reset then sets the register to its reset value. A write whose request
+rose before the core reset took effect and whose ``reg_ack`` rose after it is
+performed either before the reset, which then sets the register to its reset
+value, or after it.
 
 3. Operation
 ============
@@ -248,7 +257,9 @@ Each resolution that is not dropped looks up ``res_target`` and
 4. The target hits, and the block issued after the resolved one, with the
    next index of the same epoch, came from the same table entry, which has
    not been written since: the prediction was right. ``res_confirm`` pulses
-   with ``res_confirm_seq`` equal to ``res_seq``.
+   with ``res_confirm_seq`` equal to ``res_seq``. An indirect resolution that
+   hits in the shadow map redirects from it (rule 5), even when the
+   prediction was right.
 5. The target hits otherwise (wrong block, no block issued yet, or the entry
    written after the block was read): fetch is flushed and redirected to
    the hit block, with ``fetch_source`` 1. An indirect resolution that hits
@@ -295,18 +306,20 @@ the restart's transfer and its redirect block belongs to the older path.
 
 The block keeps up to four outstanding misses. A miss on a target and context
 that are already outstanding sends no new request. At most one outstanding
-miss redirects. When the fill that answers it is written, fetch is flushed and
-redirected to the filled block (``fetch_source`` 1). A fill answers a miss
-only when its operation is insert and its tag, guest address and context all
-equal the request's. Every flush and every restart makes each outstanding
-miss other than the one being answered insert-only. Its fill is written to
-the table but neither redirects fetch nor holds back later resolutions. A new
-miss on the same target and context, of case 6, makes that entry redirect
-again, and so does a restart on that target. A lookup is issued only when
-every lookup in flight that may still miss can get a miss slot, so lookups
-slow down from three outstanding misses on and stop at four, and ``res_ready``
-falls once the input queue is full. An invalidate context or invalidate all
-holds lookups back while it walks the table.
+miss redirects. When the fill that answers it (section 1.4) is written, fetch
+is flushed and redirected to the filled block (``fetch_source`` 1). The
+translator must answer every request that it takes. Whether an insert that
+arrives before its request is taken answers it is free, and an answer to a
+request already answered is written as a plain insert. Every flush and every
+restart makes each outstanding miss other than the one being answered
+insert-only. Its fill is written to the table but neither redirects fetch nor
+holds back later resolutions. A new miss on the same target and context, of
+case 6, makes that entry redirect again, and so does a restart on that target.
+A lookup is issued only when every lookup in flight that may still miss can
+get a miss slot, so lookups slow down from three outstanding misses on and
+stop at four, and ``res_ready`` falls once the input queue is full. An
+invalidate context or invalidate all holds lookups back while it walks the
+table.
 
 An insert writes the translation to the way that already holds the same guest
 address and context, else to the lowest invalid way, else to the way that the
@@ -316,15 +329,22 @@ hit and every insert of way w sets both bits to point away from w. A core reset
 clears the state, so the first victim of a full set is way 0. Two inserts of one address leave one copy, with the later
 record's contents. An invalidate address clears the entry with that address
 and context. An invalidate context clears every entry with that context, and
-invalidate all clears every entry, in 256 cycles. An invalidate context takes
-256 cycles plus two for each set that holds a match, and longer while
-resolutions take the banks. Each operation also updates
-or clears the matching shadow-map entries. A record's credit is returned in
-the cycle after the operation is complete.
+invalidate all clears every entry. Each operation also updates or clears the
+matching shadow-map entries.
+
+Invalidate all takes 256 cycles of table access. Invalidate context takes 257
+cycles plus two for each row with a match, and one for a match in the last
+row (row 255), which ends the operation (257 to 768). A row is one set index
+in both banks, so matches in two ways of one set, or in both banks of one
+row, cost the same as one match. A record's credit is returned in the cycle
+after the operation is complete. When the fill unit is idle, the table access
+starts in the second cycle after the edge that takes the record. From that
+edge to the credit pulse, an invalidate all then takes 258 cycles and an
+invalidate context without a match 259.
 
 A resolution transferred after the credit pulse of a record sees that record's
-effect. For a resolution transferred between ``fill_valid`` and that pulse,
-the order of the two is free. An entry that a fill or invalidate writes is
+effect. For a resolution transferred before the record's credit pulse, the
+order of the two is free. An entry that a fill or invalidate writes is
 no longer confirmed for blocks read from it before the write (case 5 above).
 
 A record that arrives while the translator holds no credit is dropped, and sets
@@ -333,8 +353,10 @@ A record that arrives while the translator holds no credit is dropped, and sets
 3.6 Register map
 ----------------
 
-Register addresses are byte addresses of 32-bit registers. Unlisted addresses
-read 0 and ignore writes. Counters wrap and are cleared by a core reset, and a
+Register addresses are byte addresses of 32-bit registers. Unlisted
+addresses, every address that is not a multiple of four among them, read 0
+and ignore writes. Register bits that the table does not list read 0 and
+ignore writes. Counters wrap and are cleared by a core reset, and a
 register-port reset alone leaves them. The map below is that of revision 1.1.
 Revision 1.0 reads ``ID`` as 0x54430100 and has no ``CHAINED`` register, so
 that 0x020 reads 0 there.
@@ -351,12 +373,19 @@ Address Name          Access Contents
                              bit 2 directory clear busy (RO),
                              bit 3 started (RO, restart seen)
 0x010   ``DROPPED``   RO     resolutions dropped
-0x014   ``REDIRECTS`` RO     redirects
+0x014   ``REDIRECTS`` RO     redirect blocks enqueued
 0x018   ``MISSES``    RO     miss requests sent
-0x01C   ``SHADOW``    RO     redirects from the shadow map
+0x01C   ``SHADOW``    RO     redirect blocks from the shadow map
 0x020   ``CHAINED``   RO     blocks transferred with ``fetch_source`` 0
                              or 3 (revision 1.1)
 ======= ============= ====== ===========================================
+
+``REDIRECTS`` counts every redirect block that is enqueued for the fetch
+port, from a restart that hits, a demand redirect, a shadow-map redirect or
+the fill of a redirecting miss. A restart that misses therefore counts once,
+by its fill. A redirect block that a later restart discards before it is
+offered counts as well. ``SHADOW`` counts the shadow-map redirects in the same
+way.
 
 ``CHAINED`` counts the blocks that the chain follower issued ahead of
 resolution: every block transferred on the fetch port (``fetch_valid`` and

@@ -235,17 +235,17 @@ the first rule that applies is taken.
    ``res_seq``.
 5. Redirect. The target hits otherwise. Fetch is flushed and redirected to
    the hit block. A hit that is not fresh redirects from the word it read,
-   trains nothing, inserts nothing into the shadow map and leaves the chain
-   stopped, so the next resolution finds no next block and redirects from
-   the table again.
+   inserts nothing into the shadow map and leaves the chain stopped, so the
+   next resolution finds no next block and redirects from the table again.
+   No link is trained.
 6. Miss. A redirecting miss request is sent, fetch goes on down the chain,
-   and nothing is trained.
+   and no link is trained.
 
 The prediction entries of the resolved block and of the next block are read
 in D2. A block that the chain reads in the D2 or D3 cycle counts as read for
 rule 4, and a fill write in those cycles marks it stale. Rules 4 and 5 train
-the resolved block (section 8) when the hit is fresh and the held source
-word is that block.
+a link of the resolved block (section 8) when the hit is fresh and the held
+source word is that block. Training of the exit table follows section 7.3.
 
 An indirect resolution that hits in the shadow map redirects from the shadow
 payload in D2 with ``fetch_source`` 2, one stage before a table hit could. A
@@ -688,13 +688,15 @@ it to {checkpoint history, resolved exit}. The exit-table index of a block is
 its pointer XOR history bits 10:0, and its partial tag is {history bits
 12:11, pointer}.
 
-The exit table is trained at resolution when the block had both links below
-the threshold and the table was enabled. With a matching tag the counter
-moves one step toward ``res_exit``, saturating at 0 and 3. Otherwise a new
-entry is written, with counter 2 for exit 1 and 1 for exit 0. Training
-requests wait in a queue of two, and a request that finds it full is
-dropped. The queue reads, modifies and writes a word in cycles where the
-chain does not read that macro.
+Every resolution of rules 4, 5 and 6 of section 3.2, stale hits included, and
+the table lookup of a shadow redirect train the exit table toward ``res_exit``
+when the resolved block had both links below the threshold with the table
+enabled. A restart and a resolution of rule 3 do not train it. With a matching
+tag the counter moves one step toward ``res_exit``, saturating at 0 and 3.
+Otherwise a new entry is written, with counter 2 for exit 1 and 1 for exit 0.
+Training requests wait in a queue of two, and a request that finds it full is
+dropped. The queue reads, modifies and writes a word in cycles where the chain
+does not read that macro.
 
 7.4 Shadow map
 --------------
@@ -703,9 +705,10 @@ The shadow map holds ``SHADOW_ENTRIES`` entries in flip-flops, each a 72-bit
 key {context, target}, a 40-bit payload {length, host} and a valid bit. Every
 indirect resolution searches it in D1 from the D0 registers, and the hit and
 payload are registered at E1. The search and the payload select form one
-cycle. A hit touches the entry in a tree pseudo-LRU. For a count that is not
-a power of two, tree nodes whose right subtree holds no entry always point
-left.
+cycle. A search hit and a lookup's insert each touch their entry in a tree
+pseudo-LRU, and the insert is the one taken when both come in one cycle. A
+fill's update or invalidate touches nothing. For a count that is not a power
+of two, tree nodes whose right subtree holds no entry always point left.
 
 An indirect resolution that has a fresh hit in the main table inserts its
 target, or updates the entry that holds it. The fill unit notifies the shadow
@@ -756,8 +759,8 @@ number and a valid bit. It is loaded from each accepted hit's data word in
 D3, or from the fill record that answers a redirecting miss. Its sequence
 number is ``res_seq`` plus one after a confirm, {new epoch, 0} after a
 demand or fill flush, and {epoch, 0} when the table result of a shadow
-redirect loads the word. A resolution trains only when its ``res_seq`` equals the held
-sequence number and its hit is fresh.
+redirect loads the word. A resolution trains a link only when its ``res_seq``
+equals the held sequence number and its hit is fresh.
 
 Every register that holds a table word (the D2 hit word, the held source word
 and the return-link word) takes the newest pending write to its pointer, from
@@ -768,23 +771,22 @@ the training is dropped.
 8.2 Links and confidence
 ------------------------
 
-Training sets link ``res_exit`` to the hit pointer. Its confidence goes up by
-one, saturating at 3, when the pointer was already equal, and is set to 1 with
-a new pointer. The exit's kind takes ``res_kind``. A write-back is requested
-only when the link or the kind changes, and the new word is also the held
-word for the next resolution of the same block. A one-block loop at one
-resolution a cycle therefore reaches confidence 3 after three correct
-resolutions.
+Training updates link ``res_exit``, and the exit's kind takes ``res_kind``.
+The link is a repeat when it is valid and either points to the hit entry or,
+for a return exit, is already of kind return. A repeat keeps its pointer and
+raises the confidence by one, saturating at 3. Any other training sets the hit
+pointer with confidence 1. A write-back is requested only when the link or the
+kind changes, and the new word is also the held word for the next resolution
+of the same block. A one-block loop at one resolution a cycle therefore
+reaches confidence 3 after three correct resolutions.
 
-A return exit is trained differently, because the chain takes its target
-from the return stack and never follows its link (section 4.2). The link of
-a return exit keeps the pointer of its first training and serves only the
-exit choice. A resolution of a return exit whose link is valid and already
-of kind return counts as a repeat, whatever block it returns to, so the
-confidence rises to 3 and the word is written back at most three times. A
-block that returns to several callers would otherwise write back a new
-pointer at every return, and each write-back takes a data macro from the
-chain (design review record, finding R3).
+A return exit can repeat whatever block it returns to, because the chain takes
+its target from the return stack and never follows its link (section 4.2).
+Once the link of a return exit is valid and of kind return, it serves only the
+exit choice, its confidence rises to 3, and the word is written back at most
+three times. A block that returns to several callers would otherwise write
+back a new pointer at every return, and each write-back takes a data macro
+from the chain (design review record, finding R3).
 
 8.3 Return links
 ----------------
@@ -848,12 +850,13 @@ between.
 ---------------------------
 
 The fill buffer holds four records. The block returns their four credits with
-one pulse in each of the first four cycles out of the core reset, the first
-in the first cycle, and one credit in the cycle after each operation's last
-write. It counts the credits that the translator holds, and a record that
+one pulse in each of the first four cycles out of the core reset, the first in
+the first cycle, and one credit in the cycle after each operation's last table
+access. It counts the credits that the translator holds, and a record that
 arrives while that count is 0 is dropped and sets ``STATUS`` bit 0. A fill
 answers a miss only when its operation is insert, its tag, guest address and
-context all equal the slot's, and the slot's request has been sent.
+context all equal the slot's, and the slot's request has been offered on the
+miss port.
 
 9.4 Fill operations
 -------------------
@@ -868,9 +871,10 @@ insert                read the set's four directory words, compare, write
                       directory and data of the chosen way (three cycles)
 invalidate address    read the set, compare, write the matching way's
                       directory word (or none)
-invalidate context    for each of the 256 rows, read both banks and write the
-                      invalid word to matching ways (one cycle for a row
-                      without a match, two with one, so 256 to 512 cycles)
+invalidate context    read row 0 of both banks, then for each of the 256 rows
+                      compare and write the invalid word to matching ways
+                      (one cycle for a row without a match and three for a
+                      row with one, the next row's read included)
 invalidate all        write the invalid word to every row of both banks
                       (256 cycles)
 ===================== =======================================================
@@ -882,9 +886,8 @@ pipeline (held word and write-back cancel), to the prediction queue (stale
 bits) and to the replacement state (update on insert). The write report
 leaves the fill unit through a register. The shadow map is notified in the
 operation's last cycle (section 7.4). Records behind a walk wait for it.
-Before a row without a match took one cycle, the testbench saw an
-invalidate context take about 770 cycles under traffic, while fetch ran down
-a wrong path behind a waiting answer.
+The resulting operation times are given in the interface specification,
+section 3.5.
 
 9.5 Stale marking
 -----------------
@@ -2130,14 +2133,15 @@ No. Decision
     it is pushed into a register and not followed in the loop.
 10  Data bit 95 holds even parity, checked on demand hits and reported in
     ``STATUS`` bit 1.
-11  A link's confidence rises by one on a repeated pointer, saturating at 3,
-    and restarts at 1 on a new pointer. A write-back is sent only when a link
-    or a kind changes. A return exit keeps its first pointer and counts every
-    return as a repeat.
+11  A repeated link keeps its pointer and its confidence rises by one,
+    saturating at 3, and any other training sets the hit pointer with
+    confidence 1 (section 8.2). A return exit whose link is valid and
+    already of kind return counts as a repeat. A write-back is sent only when
+    a link or a kind changes.
 12  An insert chooses the way with the same tag and context, else the lowest
     invalid way, else the pseudo-LRU victim. The shadow map chooses its entry
     in the same order.
-13  A credit returns in the cycle after its record's last write.
+13  A credit returns in the cycle after its record's last table access.
 14  An indirect resolution that misses in the table and hits in the shadow map
     sends an insert-only refill that restarts the chain when it is written.
 15  The exit table holds 2,048 entries of valid bit, 13-bit partial tag and
@@ -2146,7 +2150,7 @@ No. Decision
 16  A lookup leaves D0 only when a miss in D3 is sure to find a slot, so stages
     after D1 never stall. A resolution sure to be dropped takes no macro slot.
 17  A hit whose entry is written between its read and D3 redirects from the
-    word it read, trains nothing and leaves the chain stopped.
+    word it read, trains no link and leaves the chain stopped.
 18  The exit choice breaks a tie of weights toward exit 0.
 19  The return stack is circular, and a push onto a full stack overwrites the
     oldest entry.
