@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl  Functional ECO of revision 1.1 on the routed 1.0 database
+# eco.tcl  Functional ECO on a routed database
 # =============================================================================
 
 if {![info exists ::env(CORNERS)]} {
@@ -21,7 +21,7 @@ set record_file $pnr_dir/eco_changes.txt
 # -----------------------------------------------------------------------------
 # Start state
 # -----------------------------------------------------------------------------
-# Every cell and net of 1.0 is listed, so that the repairs below touch only
+# Every cell and net of the start layout is listed, so that the repairs below touch only
 # what the patch adds, and the record can say what changed.
 foreach inst [$block getInsts] {
   set start_status([$inst getName]) [$inst getPlacementStatus]
@@ -55,12 +55,18 @@ proc centre {inst} {
 }
 
 # Timing of the registers that the patch adds or changes, found by name
+set endpoint_patterns [flow_env ECO_ENDPOINTS "u_regs.read_data* u_regs.chained_*"]
+
 proc report_patch_endpoints {file} {
+  global endpoint_patterns
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[string match u_regs.read_data* $name] || [string match u_regs.chained_* $name]} {
-      lappend pins [get_pins [string map {[ \\[ ] \\]} $name]/D]
+    foreach pattern $endpoint_patterns {
+      if {[string match $pattern $name]} {
+        lappend pins [get_pins [string map {[ \\[ ] \\]} $name]/D]
+        break
+      }
     }
   }
   set handle [open $file w]
@@ -82,7 +88,7 @@ global_route -start_incremental
 # -----------------------------------------------------------------------------
 # Registers take the scan twin of the flop that synthesis chose, as the
 # layout's scan swap does. Cone cells get new names; a port is taken behind
-# its input buffer, a 1.0 register at its output net.
+# its input buffer, a start register at its output net.
 proc scan_master {master} {
   if {[regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(R|L|SL)$} $master -> edge drive vt]} {
     return SDF${edge}x${drive}_ASAP7_75t_$vt
@@ -250,7 +256,7 @@ puts "eco: [llength $removed_cells] dead gates removed"
 # Placement of the new cells
 # -----------------------------------------------------------------------------
 # Each new cell starts at the mean of the cells that it connects to, nets of
-# more than 16 pins aside until the last passes. Every 1.0 cell is locked, the filler is taken out
+# more than 16 pins aside until the last passes. Every start cell is locked, the filler is taken out
 # and put back afterwards, so that only new cells move.
 foreach inst [$block getInsts] {
   if {[info exists start_master([$inst getName])]} {
@@ -325,7 +331,7 @@ detailed_placement -max_displacement {60 20}
 # Clock and scan of the new registers
 # -----------------------------------------------------------------------------
 # Each new register takes the clock leaf and scan enable net of the nearest
-# 1.0 register on an ungated leaf of its port's tree, at most four new
+# start register on an ungated leaf of its port's tree, at most four new
 # registers a leaf, so that no leaf buffer, nor the tree, changes.
 proc ungated_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -388,7 +394,7 @@ foreach {inst reference} $clock_refs {
   puts "eco: [$inst getName] on leaf [$leaf_net getName] beside [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um"
 }
 
-# The new registers join the clk chain at the 1.0 register nearest to them,
+# The new registers join the clk chain at the start register nearest to them,
 # in the order of a nearest-neighbour walk from it.
 set handle [open $chains_in]
 set chain_lines [split [string trim [read $handle]] "\n"]
@@ -481,7 +487,7 @@ close $handle
 # -----------------------------------------------------------------------------
 # Repair of the new logic
 # -----------------------------------------------------------------------------
-# Every 1.0 cell, and every 1.0 net that the patch left alone, is dont_touch,
+# Every start cell, and every start net that the patch left alone, is dont_touch,
 # so that the repairs can only size new cells and buffer new or touched nets.
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -513,7 +519,7 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
-# Placement status of 1.0 as it was
+# Placement status of the start layout as it was
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists start_status($name)] && ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
@@ -524,7 +530,7 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Filler and routing
 # -----------------------------------------------------------------------------
-# Filler and decap go back before the router, as in 1.0. Nets whose pins
+# Filler and decap go back before the router, as in the start layout. Nets whose pins
 # changed lose their old wires, so that the router draws them whole.
 set filler_cells {}
 foreach tag {R L SL} {

@@ -11,6 +11,8 @@ HANDOFF_SCRIPT  := flow/handoff.tcl
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 OPENSTA         ?= sta
+# Folder of the constraints from which the hand-off SDC is written
+HANDOFF_SDC_DIR ?= constraints
 
 HANDOFF_GDS_COPY = $(HANDOFF_DIR)/gds/tcf.gds
 HANDOFF_NETLISTS = $(HANDOFF_DIR)/netlist/tcf.v $(HANDOFF_DIR)/netlist/tcf_physical.v
@@ -67,7 +69,7 @@ $(HANDOFF_SPEF) &: $(HANDOFF_STAMP) $(HANDOFF_SCRIPT)
 	$(call handoff_run,spef,spef)
 
 # In OpenSTA, from the netlist and parasitics of the hand-off
-$(HANDOFF_DIR)/sdc/tcf_%.sdc: constraints/tcf_%.sdc $(HANDOFF_SPEF) $(HANDOFF_DIR)/netlist/tcf.v flow/handoff_sdc.tcl
+$(HANDOFF_DIR)/sdc/tcf_%.sdc: $(HANDOFF_SDC_DIR)/tcf_%.sdc $(HANDOFF_SPEF) $(HANDOFF_DIR)/netlist/tcf.v flow/handoff_sdc.tcl
 	mkdir -p $(HANDOFF_DIR)/logs $(@D)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$* HANDOFF_SOURCE_SDC=$< \
 	  $(OPENSTA) -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 \

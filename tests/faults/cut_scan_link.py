@@ -46,14 +46,19 @@ parser = argparse.ArgumentParser(description="bypass one register of a scan chai
 parser.add_argument("pnr", help="layout folder holding the netlists and chain lists")
 parser.add_argument("--chain", type=int, default=5)
 parser.add_argument("--position", type=int, default=600)
+parser.add_argument("--netlist", help="netlist in the folder, where scan-shift is given one")
+parser.add_argument("--chains", help="chain list in the folder, with --netlist")
 arguments = parser.parse_args()
 
-# The same pair as scan-shift takes: the routed netlist while it is newer
-# than the chain list after the clock tree, else the placed one
+# The same pair as scan-shift takes: the one it is given, else the routed
+# netlist while it is newer than the chain list after the clock tree, else
+# the placed one
 folder = Path(arguments.pnr)
 routed = folder / "4_route.v"
 routed_chains = folder / "scan_chains_cts.txt"
-if routed.is_file() and routed_chains.is_file() and routed.stat().st_mtime_ns > routed_chains.stat().st_mtime_ns:
+if arguments.netlist and arguments.chains:
+    netlist, chains = folder / arguments.netlist, folder / arguments.chains
+elif routed.is_file() and routed_chains.is_file() and routed.stat().st_mtime_ns > routed_chains.stat().st_mtime_ns:
     netlist, chains = routed, routed_chains
 else:
     netlist, chains = folder / "2_place.v", folder / "scan_chains.txt"
