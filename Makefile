@@ -227,6 +227,7 @@ include flow/handoff.mk
 include scripts/checks.mk
 include flow/eco.mk
 include flow/compact.mk
+include flow/compact_eco.mk
 
 # =============================================================================
 # Sign-off runs of CI
@@ -255,9 +256,9 @@ early: $(PNR_PLACE)
 # Sign-off of the block and of its revisions
 # =============================================================================
 
-# Every result rebuilt to GDS and the hand-off views: 1.0, the 1.1 ECO on it
-# and the 2.0 layout of the 1.1 netlist, the own scripts on each and the
-# release databases' sums, then the whole sign-off run of each configuration
+# Every result rebuilt to GDS and the hand-off views: 1.0, the 1.1 ECO on it,
+# the 2.0 layout of the 1.1 netlist and the 2.1 ECO on that, the own scripts
+# on each and the release databases' sums, then the whole sign-off run of each configuration
 # in both modes at every corner. SIGNOFF_CONFIGS names the configurations to
 # run; SIGNOFF_GROUPS sets how many run side by side (each group waits for the
 # one before). Each step runs even when an earlier one failed, so that one run
@@ -272,16 +273,20 @@ ECO_SIGNOFF_STEPS     ?= eco eco-handoff eco-own-checks release-check release-ch
 COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 COMPACT_SIGNOFF_STEPS ?= compact compact-handoff compact-own-checks compact-floorplan-check-selftest \
                          compact-release-check compact-release-check-selftest
-SIGNOFF_CONFIGS       ?= tcf tcf_eco1 tcf_compact
-SIGNOFF_GROUPS        ?= tcf,tcf_eco1 tcf_compact
+COMPACT_ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+COMPACT_ECO_SIGNOFF_STEPS ?= compact-eco compact-eco-handoff compact-eco-own-checks
+SIGNOFF_CONFIGS       ?= tcf tcf_eco1 tcf_compact tcf_compact_eco1
+SIGNOFF_GROUPS        ?= tcf,tcf_eco1 tcf_compact,tcf_compact_eco1
 SIGNOFF_DIR           ?= $(BUILD)/signoff
 
 signoff_flags_tcf         = $(SIGNOFF_FLAGS)
 signoff_flags_tcf_eco1    = $(ECO_SIGNOFF_FLAGS)
 signoff_flags_tcf_compact = $(COMPACT_SIGNOFF_FLAGS)
+signoff_flags_tcf_compact_eco1 = $(COMPACT_ECO_SIGNOFF_FLAGS)
 signoff_steps_tcf         = $(SIGNOFF_STEPS)
 signoff_steps_tcf_eco1    = $(ECO_SIGNOFF_STEPS)
 signoff_steps_tcf_compact = $(COMPACT_SIGNOFF_STEPS)
+signoff_steps_tcf_compact_eco1 = $(COMPACT_ECO_SIGNOFF_STEPS)
 
 # $(call signoff_run,CONFIG) runs one configuration into SIGNOFF_DIR/CONFIG.log
 signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(signoff_flags_$(1)) --out $(SIGNOFF_DIR)/$(1) \
