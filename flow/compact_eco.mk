@@ -137,7 +137,7 @@ COMPACT_ECO_CHECKS := compact-eco-audit compact-eco-scan-shift compact-eco-xchec
                       compact-eco-wrap compact-eco-wrap-selftest
 
 .PHONY: compact-eco-handoff compact-eco-commit-views compact-eco-own-checks compact-eco-picture compact-eco-nets \
-        compact-eco-frozen compact-eco-test compact-eco-equiv $(COMPACT_ECO_CHECKS)
+        compact-eco-frozen compact-eco-test compact-eco-equiv compact-eco-timed-sim $(COMPACT_ECO_CHECKS)
 
 compact-eco-handoff: compact-eco-route
 	$(COMPACT_ECO_MAKE) handoff
@@ -229,3 +229,9 @@ compact-eco-test: compact-eco-sources
 compact-eco-equiv:
 	EQUIV_NETLIST=$(COMPACT_ECO_PNR)/5_eco.v EQUIV_TEMPLATE=$(EQUIV_TEMPLATE) STAGES=$(COMPACT_ECO_DIR)/synth/stages \
 	  RTL_FILES="$(COMPACT_ECO_RTL)" $(EQUIV_SCRIPT) $(COMPACT_ECO_DIR)/equiv
+
+# The 2.1 testbench on the routed 2.1 netlist with SDF delays at TT, FF and
+# SS, as eco-timed-sim runs the 1.1 one (TIMED_RUNS names the runs)
+compact-eco-timed-sim:
+	$(MAKE) --no-print-directory TIMED_HANDOFF=$(COMPACT_ECO_DIR)/handoff TIMED_DIR=$(COMPACT_ECO_DIR)/timed \
+	  ECO_SRC=$(COMPACT_ECO_SRC) eco-timed-sim
