@@ -274,7 +274,8 @@ COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 COMPACT_SIGNOFF_STEPS ?= compact compact-handoff compact-own-checks compact-floorplan-check-selftest \
                          compact-release-check compact-release-check-selftest
 COMPACT_ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-COMPACT_ECO_SIGNOFF_STEPS ?= compact-eco compact-eco-handoff compact-eco-own-checks
+COMPACT_ECO_SIGNOFF_STEPS ?= compact-eco compact-eco-handoff compact-eco-own-checks compact-eco-release-check \
+                             compact-eco-release-check-selftest
 SIGNOFF_CONFIGS       ?= tcf tcf_eco1 tcf_compact tcf_compact_eco1
 SIGNOFF_GROUPS        ?= tcf,tcf_eco1 tcf_compact,tcf_compact_eco1
 SIGNOFF_DIR           ?= $(BUILD)/signoff
@@ -322,14 +323,17 @@ comma := ,
 # =============================================================================
 # The routed databases of the releases against the sha256 sums of their
 # release records: 1.0 and 1.1, rebuilt by make route and make eco, in one
-# file, and 2.0, rebuilt by make compact, in another, since CI and make
-# signoff build it later. Each self-test runs the same comparison on a copy
-# of its database with one byte appended, and passes only if it fails there.
-RELEASE_SUMS         := runs/release_databases.sha256
-COMPACT_RELEASE_SUMS := runs/release_2.0_database.sha256
-RELEASE_SELFTEST     := $(BUILD)/checks/release_selftest
+# file, 2.0, rebuilt by make compact, in another, and 2.1, rebuilt by make
+# compact-eco, in a third, since CI and make signoff build them later. Each
+# self-test runs the same comparison on a copy of its database with one byte
+# appended, and passes only if it fails there.
+RELEASE_SUMS             := runs/release_databases.sha256
+COMPACT_RELEASE_SUMS     := runs/release_2.0_database.sha256
+COMPACT_ECO_RELEASE_SUMS := runs/release_2.1_database.sha256
+RELEASE_SELFTEST         := $(BUILD)/checks/release_selftest
 
-.PHONY: release-check release-check-selftest compact-release-check compact-release-check-selftest
+.PHONY: release-check release-check-selftest compact-release-check compact-release-check-selftest \
+        compact-eco-release-check compact-eco-release-check-selftest
 
 # $(call release_selftest,NAME,DATABASE,SUMS) appends a byte to a copy of
 # DATABASE and checks the copy against DATABASE's line in SUMS
@@ -356,6 +360,12 @@ compact-release-check:
 
 compact-release-check-selftest:
 	$(call release_selftest,2.0,$(COMPACT_DIR)/pnr/4_route.odb,$(COMPACT_RELEASE_SUMS))
+
+compact-eco-release-check:
+	sha256sum --check --strict $(COMPACT_ECO_RELEASE_SUMS)
+
+compact-eco-release-check-selftest:
+	$(call release_selftest,2.1,$(COMPACT_ECO_DB),$(COMPACT_ECO_RELEASE_SUMS))
 
 # Executables of the four tools, for a presence check
 print-tools:
