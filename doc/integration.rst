@@ -73,6 +73,15 @@ once the core is out of reset, with the unknown address, write bit and data
 of the other capture flip-flops. This was seen in the timed gate-level runs
 at SS (specification, section 20.6).
 
+A register-port reset alone follows the same rule of four ``reg_clk`` edges
+on releases 1.0, 1.1 and 2.0. There the core half of the handshake leaves
+reset two ``clk`` edges after the pin rises, and after a pulse of two edges
+it can perform a request captured just before the reset acted
+(Kaleidoscope-TCF interface specification, section 2.2). Release 2.1 holds
+the core half in reset until the register-port domain has left reset, so a
+pulse of two edges is enough there once the block is running. The four
+edges at power-up apply to every release.
+
 While the core is in reset, ``res_ready``, ``fetch_valid``, ``miss_valid``,
 ``fill_credit`` and ``res_confirm`` are low, already in the cycle in which
 reset takes effect. No port therefore completes a transfer while the logic
@@ -586,3 +595,20 @@ The list below is what a chip that moves from 1.0 or 1.1 to 2.0 must change.
 - The clock insertion delays and the models' port figures are those of
   the 2.0 hand-off.
 - ``ID`` reads 0x54430101 and ``CHAINED`` exists, as in 1.1.
+
+11. Release 2.1
+===============
+
+Release 2.1 is release 2.0 with the repair of the register-port reset
+(section 2.1). It keeps the outline, pins, power straps and clock tree of
+2.0, so a chip built for 2.0 takes it with the views below.
+
+- The abstract is that of 2.0 (``lef/2.0/tcf.lef``), which the 2.1 hand-off
+  rebuilds byte for byte, and the pin table of 2.0 holds.
+- The timing models are those of ``lib/2.1``. The GDS, netlist, SPEF, SDC
+  and scan list are those of the 2.1 hand-off, whose chain 1 holds two
+  flip-flops more.
+- The SDC of 2.1 bounds one more crossing, from the register-port reset
+  into the core's new synchroniser, to one core period.
+- ``ID`` reads 0x54430101, as in 1.1 and 2.0, so software can't tell 2.1
+  from them by the register map.

@@ -178,11 +178,33 @@ until a resolution with ``res_restart`` set is transferred.
 
 ``reg_rst_n`` enters a two-stage synchroniser on ``reg_clk`` and a second one
 on ``clk``. It resets the request capture in the ``reg_clk`` domain and the
-core-side half of the handshake. At power-up the pulse must cover at least
-four rising edges of ``reg_clk``, so that the request capture is reset before
-the core-side half leaves reset. While the register domain alone is in
-reset, ``reg_ack`` is low, requests are ignored and the core keeps running.
-The first request after the release is served normally.
+core-side half of the handshake. The request capture is reset from the third
+``reg_clk`` edge after ``reg_rst_n`` falls until the second edge after it
+rises. The core-side half enters reset two ``clk`` edges after ``reg_rst_n``
+falls. In revision 2.1 it leaves reset two ``clk`` edges after the request
+capture has left reset, and in revisions 1.0, 1.1 and 2.0 two ``clk`` edges
+after ``reg_rst_n`` rises. At power-up the pulse must cover at least four
+rising edges of ``reg_clk``, so that the request capture is reset before the
+core-side half leaves reset. While the register domain alone is in reset,
+``reg_ack`` is low, requests are ignored and the core keeps running. The
+first request after the release is served normally.
+
+In revision 2.1, a request that is not yet acknowledged when the
+register-port reset takes effect is performed before the reset or not at
+all, because the core-side half leaves reset only after the request capture
+has cleared the request. A request captured on a ``reg_clk`` edge just after
+``reg_rst_n`` falls, before the ``reg_clk`` synchroniser asserts, is
+performed only when it reaches the core before the core-side half enters
+reset, and whether it does is free.
+
+Revisions 1.0, 1.1 and 2.0 do not meet this rule. After a pulse that covers
+two ``reg_clk`` edges and rises less than about 1.2 ns after the second, a
+request captured on the first of them can be performed once the core-side
+half has left reset, while the register port is still in reset and without
+``reg_ack``. The core then samples the held address, write bit and write
+data while they are cleared, so a write can reach ``CONTROL`` or ``REGION``
+with a mixture of old and cleared bits. On these revisions a register-port
+reset alone must cover at least four ``reg_clk`` edges, as at power-up.
 
 2.3 One reset alone
 -------------------
@@ -357,9 +379,9 @@ Register addresses are byte addresses of 32-bit registers. Unlisted
 addresses, every address that is not a multiple of four among them, read 0
 and ignore writes. Register bits that the table does not list read 0 and
 ignore writes. Counters wrap and are cleared by a core reset, and a
-register-port reset alone leaves them. The map below is that of revision 1.1.
-Revision 1.0 reads ``ID`` as 0x54430100 and has no ``CHAINED`` register, so
-that 0x020 reads 0 there.
+register-port reset alone leaves them. The map below is that of revision 1.1,
+which releases 2.0 and 2.1 keep, ``ID`` included. Revision 1.0 reads ``ID`` as
+0x54430100 and has no ``CHAINED`` register, so that 0x020 reads 0 there.
 
 ======= ============= ====== ===========================================
 Address Name          Access Contents

@@ -1027,6 +1027,20 @@ takes effect. While the register domain alone is in reset, requests are
 ignored, and the core keeps running with its register contents unchanged.
 The first request after the release is served normally.
 
+The core-side half enters reset from the synchroniser of the pin on
+``clk``, two edges after ``reg_rst_n`` falls. A request captured on a
+``reg_clk`` edge after the fall, before the ``reg_clk`` synchroniser
+asserts, stays in the capture register until that domain's reset clears it
+one or two ``reg_clk`` edges later. In release 2.1 the core-side half is
+therefore held in reset by a second two-stage synchroniser on ``clk``
+(``u_reg_reset_core_sync``), which takes the ``reg_clk`` domain's reset and
+releases the core-side half two ``clk`` edges after that domain has left
+reset. The reset of the core-side half is the OR of the two. A request that
+is not acknowledged when the reset takes effect is then performed before the
+reset or not at all. In revisions 1.0, 1.1 and 2.0 the core-side half takes
+its reset from the pin's synchroniser alone, and can leave reset while the
+captured request still stands (interface specification, section 2.2).
+
 11.5 Both resets
 ----------------
 
@@ -2018,6 +2032,17 @@ The testbench of commit 42653e6 has the known weaknesses below.
   restart is on hold (section 5) is reached by no run. With the condition
   removed the testbench still passes, so that part of the fix rests on the
   reasoning of section 5 alone.
+* The test of release 2.1 that cuts a ``REGION`` write by a register-port
+  reset (section 22.5) places the reset's fall and rise at fixed times in
+  ns, chosen for the 952 ps period of ``clk``. At its earliest fall point
+  the core half enters reset only about 200 ps before the request could
+  reach it, so with a slower ``clk`` the write could be performed before
+  the reset, which the interface specification allows, and the test would
+  report it. The phases of ``clk`` against ``reg_clk`` are those that the
+  run happens to reach, not a planned sweep, and the rise offsets are 0.5 ns
+  apart. It sees ``REGION`` on ``fetch_addr`` only while ``fetch_valid`` is
+  high and in one read afterwards, so a change that reverted before either
+  would go unseen.
 
 18. Measured figures
 ====================
@@ -2503,3 +2528,115 @@ arrival plus the smallest max input delay, 380 ps. All 12 runs pass at each corn
 s). After both resets the only timing-check violations are setup and hold
 of the first stage of the register-port request synchroniser, as on 1.1.
 
+
+22. Release 2.1
+===============
+
+22.1 Change
+-----------
+
+Release 2.1 is release 2.0 with the repair of the register-port reset of
+section 11.4. The core-side half of the register handshake takes its reset
+from the OR of the pin's synchroniser on ``clk`` and a second two-stage
+synchroniser on ``clk`` of the ``reg_clk`` domain's reset
+(``u_reg_reset_core_sync``), so it leaves reset only after the request
+capture has left it. Every other behaviour, the register map with ``ID``
+0x54430101 among it, the ports, pins, outline and power grid are those of
+2.0. Releases 1.0, 1.1 and 2.0 keep their files and layouts, and their
+databases rebuild to the sums of their release records.
+
+22.2 How the release is built
+-----------------------------
+
+Release 2.1 is made as a functional ECO on the routed 2.0 database, in the
+steps of section 20.2 with the folders and names below.
+
+1. ``compact-eco-sources``: ``rtl/``, ``tb/``, ``model/`` and
+   ``constraints/`` are copied to ``build/compact_eco1/src``, and the patches
+   of 1.1 (``eco/rtl.patch``, ``eco/bench.patch``) and of 2.1
+   (``eco/2.1/rtl.patch``, ``eco/2.1/constraints.patch``,
+   ``eco/2.1/bench.patch``) are applied to the copy.
+2. ``compact-eco-synth``: the block's synthesis rule runs on the copy and
+   its constraints.
+3. The fan-in cones of the two new flip-flops and of the three registers
+   whose reset changes (``u_regs.u_request_sync`` and ``u_regs.acknowledge``)
+   are taken from the 2.1 netlist against the 1.1 netlist.
+4. ``compact-eco-route`` runs ``flow/eco.tcl`` on
+   ``build/compact/pnr/4_route.odb`` with ``flow/compact_settings.tcl`` and
+   the chains of the 2.0 clock tree. It builds the cones, rewires the three
+   registers, removes the gates that drive nothing any more, places the new
+   cells with every 2.0 cell locked, puts the flip-flops on a leaf of the
+   2.0 tree and into scan chain 1, repairs with every 2.0 cell and untouched
+   net dont_touch, and routes incrementally.
+
+The patched constraints bound the new crossing, from the ``reg_clk``
+synchroniser's last stage to the first stage of ``u_reg_reset_core_sync``,
+to one core period in both modes, as the clock pair already does. Sign-off
+configuration ``tcf_compact_eco1`` holds the release to the 2.0 limits. Its
+RTL, testbench, model and constraints are the patched copies, its crossing
+list names the new synchroniser, and its frozen table starts from the routed
+2.0 DEF and keeps ports, pins, pin order, outline, placement and clock tree,
+with the two flip-flops and three removed gates as exceptions. Its goals
+bound the frozen figures at those of the ECO run (runs record of run 18).
+The own scripts run on 2.1 as on 2.0 (``make compact-eco-own-checks``), with
+the floorplan check on the 2.0 floorplan settings and the pin check against
+the 2.0 pin table.
+
+22.3 Figures
+------------
+
+The figures of release 2.1 below come from run 18 and the whole sign-off run
+of configuration tcf_compact_eco1 on it, beside those of 2.0 (run 16d).
+
+================================== ================ ================
+Figure                             2.0, run 16d     2.1, run 18
+================================== ================ ================
+synthesized standard cells         73,933           73,674
+placed cells (sign-off)            91,326           91,336
+standard-cell area (sign-off)      12,879.9 um2     12,881.5 um2
+utilisation, routed                74.77%           74.78%
+wire length                        1,069,389 um     1,069,641 um
+setup, func, SS                    +24.6 ps         +23.9 ps
+setup, shift, SS                   +257.7 ps        +256.8 ps
+hold, FF, both modes               +8.8 ps          +8.8 ps
+power, workload run, SS            124.6 mW         124.6 mW
+IR drop, VDD and VSS               1.784%, 1.762%   1.784%, 1.762%
+SLVT share                         16.23%           16.22%
+port-register skew, clock-pin      33.8 ps, 41.3 ps 33.8 ps, 41.3 ps
+slew
+cells added, removed, resized,     (none)           13, 3, 0, 0
+moved
+nets rerouted                      (none)           66
+router violations, DRC, LVS        0, 0, pass       0, 0, pass
+================================== ================ ================
+
+The synthesized count of 2.1 is that of the 2.1 netlist, which the
+equivalence check takes as its reference. The layout holds the 2.0 cells
+with the 13 of the ECO and without the 3 that it removed. The worst setup
+path runs from a bank 1 directory to the D0 register of the lookup, a path
+that no cell of the ECO is on. The new crossing has 753 ps of slack in its
+952 ps bound at SS (the router's report).
+
+22.4 Hand-off views
+-------------------
+
+``make compact-eco-handoff`` writes the views of release 2.1 into
+``build/compact_eco1/handoff``. Its LEF equals that of 2.0 byte for byte,
+so the abstract of 2.0 serves (``lef/2.0``), and the pin table of 2.0 holds.
+Its Liberty models are committed under ``lib/2.1``.
+
+22.5 Verification of the repair
+-------------------------------
+
+The reg_port run of the 2.1 testbench cuts a ``REGION`` write of 0x118, made
+while ``REGION`` holds 0x5A5, by a register-port reset over two ``reg_clk``
+edges. The reset falls 2.10, 2.37, 2.63 or 2.90 ns before the edge that
+captures the request and rises 0.2 to 4.7 ns after the second edge, in steps
+of 0.5 ns, and ``reg_req`` falls with it, 40 cases in all. ``REGION`` must
+keep 0x5A5 on ``fetch_addr`` from before the fall until after the register
+port has left reset, and in a read afterwards. On the 1.1 RTL the run fails
+the 8 cases that rise 0.2 and 0.7 ns after the second edge. On the 2.1 RTL
+every case and all 12 runs pass, and the sign-off faults undo the repair
+and see the run fail. ``make compact-eco-timed-sim TIMED_RUNS=reg_port``
+runs it on the routed 2.1 netlist with SDF delays, and it passes at TT, FF
+and SS (run 18).
