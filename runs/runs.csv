@@ -25,3 +25,4 @@ run,date UTC,RTL,shadow entries,stage reached,setup WNS ps,setup TNS ps,hold WNS
 16d,2026-12-21 10:10,d227f0e (pins by group; layout of release 2.0); sign-off at d227f0e,80,GDS + hand-off + own checks + whole sign-off of tcf_compact --record: SIGNOFF PASS,+24.6 (sign-off),0,+8.8 (sign-off),0,0,12879.9,91326,74.77,16.23,run16_compact.rst
 16r,2026-12-21 14:38,"042a877 (clean clone; layouts of runs 12, 13c and 16d)",80,"make signoff: tcf_compact --release SIGNOFF PASS (31 passed) beside tcf SIGNOFF PASS (31 passed), then tcf_eco1 SIGNOFF PASS (32 passed); own scripts passing on all three; 1.0, 1.1 and 2.0 databases rebuilt to their sums",+24.6 (sign-off),0,+8.8 (sign-off),0,0,12879.9,91326,74.77,16.23,release_2.0.rst
 17,2026-12-21 17:40,"042a877 (routed DEFs of runs 12, 13c and 16d, as the release run of 2.0 rebuilt them)",80,"reading of the routed layouts only: wire by net class, layer, region and span, and unit cell area by region; no layout run",n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,run17_layout_compare.rst
+18,2026-12-22 07:11,"1e5aef9 (ECO of revision 2.1 on the routed 2.0 database of run 16d); sign-off at 904e0d6",80,"ECO + hand-off + own checks + whole sign-off of tcf_compact_eco1 --record: SIGNOFF PASS (31 passed); 13 cells added, 3 removed, 0 resized or moved, 66 nets rerouted",+23.9 (sign-off),0,+8.8 (sign-off),0,0,12881.5,91336,74.78,16.22,run18_reset_repair.rst
