@@ -43,7 +43,7 @@ it (the commit that adds its release record); a clone carries no tags.
 | 1.0 | the block as specified; `ID` reads 0x54430100 | run 12, `make route` | a09dbcb | signed off and released ([runs/release_1.0.rst](runs/release_1.0.rst)) |
 | 1.1 | 1.0 with the counter `CHAINED` at 0x020 (blocks transferred with `fetch_source` 0 or 3) and `ID` 0x54430101, made as a functional ECO on the routed 1.0 database | run 13c, `make eco` | fb2e9ee | signed off and released ([runs/release_1.1.rst](runs/release_1.1.rst)) |
 | 2.0 | the function of 1.1 on a die of 293.22 x 146.61 um (42,989.0 um2, 10.8% less than 1.0), a new layout of the 1.1 netlist | run 16d, `make compact` | 7a796a0 | signed off and released ([runs/release_2.0.rst](runs/release_2.0.rst)) |
-| 2.1 | 2.0 with the repair of the register-port reset: the core half of the register handshake stays in reset until the `reg_clk` half has left it; made as a functional ECO on the routed 2.0 database | run 18, `make compact-eco` | (none yet) | signed off by the whole sign-off run of tcf_compact_eco1 (SIGNOFF PASS); release run not made ([runs/run18_reset_repair.rst](runs/run18_reset_repair.rst)) |
+| 2.1 | 2.0 with the repair of the register-port reset: the core half of the register handshake stays in reset until the `reg_clk` half has left it; made as a functional ECO on the routed 2.0 database | run 18, `make compact-eco` | the commit that adds [runs/release_2.1.rst](runs/release_2.1.rst) | signed off and released ([runs/release_2.1.rst](runs/release_2.1.rst)) |
 
 Releases 1.0, 1.1 and 2.0 have a fault at the register port that 2.1
 repairs. After a register-port reset over two `reg_clk` edges that falls
@@ -134,7 +134,7 @@ there.
 | timing model | (hand-off) | 2,056 figures at SS and FF within tolerance | 2,056 figures at SS and FF within tolerance | 2,056 figures at SS and FF within tolerance | 2,056 figures at SS and FF within tolerance |
 | frozen 1.0 layout (1.1 only) | ports, pins, pin order, outline, placement, clock tree kept | (none) | kept; 387 cells added, 155 removed, 0 resized, 0 moved, 946 nets rerouted | (none: a new layout) | (none) |
 | frozen 2.0 layout (2.1 only) | ports, pins, pin order, outline, placement, clock tree kept | (none) | (none) | (none) | kept; 13 cells added, 3 removed, 0 resized, 0 moved, 66 nets rerouted |
-| released databases | each release rebuilds bit for bit | 89fd410f...aa43 rebuilt (`make release-check`) | 895ba2fa...1ac6 rebuilt | 00f0d8e0...a1e9 rebuilt (`make compact-release-check`) | dc8f0f05...8e97 rebuilt by CI (`make compact-eco-release-check`); no release record yet |
+| released databases | each release rebuilds bit for bit | 89fd410f...aa43 rebuilt (`make release-check`) | 895ba2fa...1ac6 rebuilt | 00f0d8e0...a1e9 rebuilt (`make compact-release-check`) | dc8f0f05...8e97 rebuilt (`make compact-eco-release-check`) |
 
 The die of 2.0 and 2.1 is 10.8% smaller than that of 1.0, so a chip of
 eight blocks takes 41,729 um2 less.
@@ -201,7 +201,7 @@ compact-unit-regions` on its build gave run 17's tables unchanged.
 `signoff/pending` is empty: no locked
 limit misstates the requirements, and the area goal is met.
 
-Revision 2.1 is **signed off** by its whole sign-off run, not yet released.
+Release 2.1 is **signed off**.
 `signoff run signoff/tcf_compact_eco1.toml --record` on the layout of run 18
 gave SIGNOFF PASS with 31 checks passed (frozen, crossings, equivalence,
 timing in both modes at every corner and the faults among them, the repair
@@ -211,8 +211,11 @@ and the reg_port run passed on the routed 2.1 netlist with SDF delays at
 TT, FF and SS. The new test fails 8 of its 40 cases on the 1.1 RTL, which
 1.0 and 2.0 share in this part. `.ci/run` on a clean clone of commit a947b34
 with an empty HOME passed its 26 steps in 76 min, which rebuilt the 1.0,
-1.1, 2.0 and 2.1 databases to their sums. A release run of 2.1 (`make
-signoff` on a clean clone with `--release`) has not been made, and the whole
+1.1, 2.0 and 2.1 databases to their sums. The release run, `make signoff`
+for tcf_compact_eco1 with `--release` on a clean clone of commit 7d54264,
+gave SIGNOFF PASS (31 passed, record 19 of 19, release true) with every own
+script passing and the 2.0 and 2.1 databases rebuilt to their sums, in 128
+min ([runs/release_2.1.rst](runs/release_2.1.rst)). The whole
 sign-off runs of tcf, tcf_eco1 and tcf_compact were not run again: their
 configurations, sources and constraints did not change, and their databases
 rebuilt to the sums of their release records.
@@ -255,7 +258,7 @@ Open or not run:
 - The macros have typical-only timing views and estimated power.
 - Releases 1.0, 1.1 and 2.0 keep the register-port reset fault that 2.1
   repairs (interface specification, section 2.2).
-- Revision 2.1 has no release run and no release record. The DRC deck ran
+- On release 2.1 the DRC deck ran
   on 90 of its 450 windows, and no second draw was run on it. Only its
   reg_port run was simulated with SDF delays. The known weaknesses of its
   new test are listed in the specification, section 17.4.
